@@ -696,12 +696,20 @@ SRAM wrappers
 
 ``vdec_sram_1p512x64``, ``vdec_sram_2p512x32`` and ``vdec_sram_2p256x32``
 each wrap one macro, tie ``A_DLY``/``B_DLY`` to 1 and the ``*_BIST_*`` pins
-off, and carry a parameter ``ID`` (the ``bist_sel`` value). A request
-driven in cycle ``t`` is sampled by the macro at the end of ``t``; read
-data is in the wrapper's capture flops, and so on ``rdata``, from cycle
-``t+2`` until the next read. ``hold`` is high in every cycle in which the
-wrapper ignores core requests (BIST, and the guard cycles), and the unit
-must not count a request issued in such a cycle.
+off, and carry a parameter ``ID`` (the ``bist_sel`` value). In the 2P
+wrappers a request driven in cycle ``t`` is sampled by the macro at the end
+of ``t``, and read data is in the wrapper's capture flops, and so on
+``rdata``, from cycle ``t+2`` until the next read. The 1P wrapper first
+registers a core request beside the macro, because the precinct buffer's
+arbiters sit across the column from the banks. Its macro samples the
+request at the end of ``t+1`` and its read data is on ``rdata`` from
+``t+3``. ``hold`` is high in every cycle in which the wrapper ignores core
+requests (BIST, and the guard cycles), and the unit must not count a
+request issued in such a cycle. A 1P core request accepted in the last
+cycle before ``hold`` rises reaches the pins in the first guard cycle,
+where BIST ``MEN`` is low, and is performed there. The buffer keeps its
+own copy of ``hold`` beside the arbiters, built from ``bist_en`` in the
+same way.
 
 ========================= ===== ================================================
 port                      dir   meaning

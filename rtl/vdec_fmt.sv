@@ -42,8 +42,8 @@ module vdec_fmt (
   import vdec_pkg::*;
 
   // A Y word lasts four beats and a chroma word eight. These depths keep one
-  // beat a cycle for read latencies up to 10 cycles, six more than the buffer's
-  // best case, to ride out bank conflicts.
+  // beat a cycle for read latencies up to 10 cycles, five more than the
+  // buffer's best case, to ride out bank conflicts.
   localparam int Y_DEPTH = 5;
   localparam int C_DEPTH = 3;
 

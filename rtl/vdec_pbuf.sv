@@ -1,7 +1,8 @@
 // Precinct buffer: two halves of four 512x64 banks shared by eleven clients.
 // Each client has a two-entry queue performed in order, and every bank takes
-// one queue head a cycle in round-robin order, so a read issued in cycle t
-// reaches the client's rdata flops in cycle t+3. The dequantizer's head also
+// one queue head a cycle in round-robin order. The macro wrappers register
+// the granted request before the pins, so a read issued in cycle t reaches
+// the client's rdata flops in cycle t+4. The dequantizer's head also
 // waits on the scoreboard. Its last write of line 0 queues the precinct to the
 // transform, and its last write of line 1 releases the line-1 passes.
 module vdec_pbuf (
@@ -327,9 +328,27 @@ module vdec_pbuf (
     .row_done_region (row_done_region)
   );
 
+  // Bank hold. Every wrapper raises its hold from bist_en seen one to three
+  // cycles back, so one copy here serves all eight arbiters and keeps the
+  // request cone out of the macro channels.
+  logic [1:0] bist_en_q;
+  logic       hold_q;
+  logic [7:0] hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q <= '0;
+      hold_q <= 1'b0;
+    end else begin
+      bist_en_q <= {bist_en_q[0], bist_en};
+      hold_q <= bist_en || bist_en_q[0] || bist_en_q[1];
+    end
+  end
+
+  assign hold = {8{hold_q}};
+
   // Bank arbitration; macro m is half m[2], bank m[1:0]
   logic [CLIENTS-1:0]        eligible;
-  logic [7:0]                hold;
   logic [7:0][CLIENTS-1:0]   want;
   logic [7:0][CLIENTS-1:0]   grant;
   logic [7:0][WRITERS-1:0]   write;
@@ -386,17 +405,17 @@ module vdec_pbuf (
         .word       (head_word),
         .write_data (head_wdata),
         .write_mask (head_wmask),
-        .hold_a     (hold[p]),
-        .hold_b     (hold[4+p]),
         .rdata_a    (macro_rdata[p]),
         .rdata_b    (macro_rdata[4+p])
       );
     end
   endgenerate
 
-  // Read returns, two cycles behind the issue
+  // Read returns, three cycles behind the issue
   logic [READERS-1:0]      issued_q;
   logic [READERS-1:0][2:0] issued_macro_q;
+  logic [READERS-1:0]      staged_q;
+  logic [READERS-1:0][2:0] staged_macro_q;
   logic [READERS-1:0]      captured_q;
   logic [READERS-1:0][2:0] captured_macro_q;
 
@@ -404,6 +423,8 @@ module vdec_pbuf (
     if (!rst_n) begin
       issued_q <= '0;
       issued_macro_q <= '0;
+      staged_q <= '0;
+      staged_macro_q <= '0;
       captured_q <= '0;
       captured_macro_q <= '0;
       rvalid <= '0;
@@ -412,8 +433,10 @@ module vdec_pbuf (
       for (int r = 0; r < READERS; r++) begin
         issued_q[r] <= pop[READER[r]] && !abort;
         issued_macro_q[r] <= head_macro[READER[r]];
-        captured_q[r] <= issued_q[r] && !abort;
-        captured_macro_q[r] <= issued_macro_q[r];
+        staged_q[r] <= issued_q[r] && !abort;
+        staged_macro_q[r] <= issued_macro_q[r];
+        captured_q[r] <= staged_q[r] && !abort;
+        captured_macro_q[r] <= staged_macro_q[r];
         rvalid[r] <= captured_q[r] && !abort;
         if (captured_q[r]) begin
           rdata[r] <= macro_rdata[captured_macro_q[r]];

@@ -24,8 +24,6 @@ module vdec_pbuf_pair #(
   input  logic [WRITERS-1:0][63:0]  write_data,
   input  logic [WRITERS-1:0][3:0]   write_mask,
 
-  output logic                      hold_a,
-  output logic                      hold_b,
   output logic [63:0]               rdata_a,
   output logic [63:0]               rdata_b
 );
@@ -81,7 +79,7 @@ module vdec_pbuf_pair #(
     .bist_addr (bist_addr),
     .bist_din  (bist_din),
     .bist_bm   (bist_bm),
-    .hold      (hold_a),
+    .hold      (),
     .req       (grant_a != '0),
     .we        (write_a != '0),
     .addr      (addr_a),
@@ -101,7 +99,7 @@ module vdec_pbuf_pair #(
     .bist_addr (bist_addr),
     .bist_din  (bist_din),
     .bist_bm   (bist_bm),
-    .hold      (hold_b),
+    .hold      (),
     .req       (grant_b != '0),
     .we        (write_b != '0),
     .addr      (addr_b),

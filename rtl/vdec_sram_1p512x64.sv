@@ -1,9 +1,11 @@
 // Single-port 512x64 macro behind a core port and the BIST bus.
-// Core requests go straight to the macro pins, and read data is captured in
-// flops the cycle after the macro drives it. The BIST bus is registered once
-// beside the macro and takes the pins while bist_en is high and bist_sel
-// matches ID. MEN is forced low for the first two cycles of every new pin
-// source, and hold tells the core which of its requests were ignored.
+// Core requests are registered beside the macro and reach its pins a cycle
+// later, so the bank arbiters across the precinct column never drive the pins
+// directly, and read data is captured in flops the cycle after the macro
+// drives it. The BIST bus is registered once beside the macro and takes the
+// pins while bist_en is high and bist_sel matches ID. BIST MEN is forced low
+// for the first two cycles of every new pin source, and hold tells the core
+// which of its requests were ignored.
 module vdec_sram_1p512x64 #(
   parameter logic [3:0] ID = 4'd0
 ) (
@@ -94,6 +96,34 @@ module vdec_sram_1p512x64 #(
     end
   end
 
+  // Core request stage. A request accepted in the last cycle before hold rises
+  // reaches the pins in the first guard cycle, where BIST MEN is low, so it
+  // takes the pins then.
+  logic        core_req_q;
+  logic        core_we_q;
+  logic [8:0]  core_addr_q;
+  logic [63:0] core_wdata_q;
+  logic [63:0] core_wmask_q;
+  logic        use_core;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_req_q <= 1'b0;
+      core_we_q <= 1'b0;
+      core_addr_q <= '0;
+      core_wdata_q <= '0;
+      core_wmask_q <= '0;
+    end else begin
+      core_req_q <= req && !hold;
+      core_we_q <= we;
+      core_addr_q <= addr;
+      core_wdata_q <= wdata;
+      core_wmask_q <= wmask;
+    end
+  end
+
+  assign use_core = core_req_q || !bist_hit_q;
+
   // Macro pin mux
   logic        mem_men;
   logic        mem_wen;
@@ -103,12 +133,12 @@ module vdec_sram_1p512x64 #(
   logic [63:0] mem_bm;
   logic [63:0] mem_dout;
 
-  assign mem_men = bist_hit_q ? (bist_men_q && !guard) : (req && !hold);
-  assign mem_wen = bist_hit_q ? bist_wen_q : we;
-  assign mem_ren = bist_hit_q ? bist_ren_q : !we;
-  assign mem_addr = bist_hit_q ? bist_addr_q : addr;
-  assign mem_din = bist_hit_q ? bist_din_q : wdata;
-  assign mem_bm = bist_hit_q ? bist_bm_q : wmask;
+  assign mem_men = use_core ? core_req_q : (bist_men_q && !guard);
+  assign mem_wen = use_core ? core_we_q : bist_wen_q;
+  assign mem_ren = use_core ? !core_we_q : bist_ren_q;
+  assign mem_addr = use_core ? core_addr_q : bist_addr_q;
+  assign mem_din = use_core ? core_wdata_q : bist_din_q;
+  assign mem_bm = use_core ? core_wmask_q : bist_bm_q;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),

@@ -80,7 +80,7 @@ module tb_sram_1p;
     bist_addr = a;
   endtask
 
-  // Core read with the two-cycle latency checked on the way
+  // Core read with the three-cycle latency checked on the way
   task automatic core_expect(logic [8:0] a, logic [63:0] expected, string what);
     logic [63:0] previous;
     previous = rdata;
@@ -88,6 +88,8 @@ module tb_sram_1p;
     check(!hold, {what, ": hold during core read"});
     step();
     core_idle();
+    check(rdata == previous, {what, ": data two cycles early"});
+    step();
     check(rdata == previous, {what, ": data one cycle early"});
     step();
     check(rdata == expected, $sformatf("%s: read %h, expected %h", what, rdata, expected));
@@ -140,6 +142,7 @@ module tb_sram_1p;
     core_read(9'd7);
     step();
     core_idle();
+    step();
     check(rdata == 64'h1111_2222_3333_4444, "back-to-back read 1");
     step();
     check(rdata == 64'h5555_6666_7777_8888, "back-to-back read 2");
