@@ -14,14 +14,21 @@ report = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place
   REPORT_IMAGE=$(FLOW_WORK)/$(1)/reports/$(2).png OPENROAD_CMD="openroad -gui -exit -no_init -threads $(FLOW_CORES)" \
   QT_QPA_PLATFORM=offscreen RUN_LOG_NAME_STEM=report_$(2)
 
-.PHONY: rtl-snapshot idwt-lanes idwt-synth idwt-place idwt-repair idwt-tree idwt-route idwt-final idwt-report idwt-abstract
+.PHONY: rtl-snapshot idwt-lanes idwt-synth idwt-place idwt-repair idwt-tree idwt-grt idwt-route idwt-final idwt-report idwt-abstract
 .PHONY: top-synth top-place top-repair top-tree top-report
 .PHONY: floorplan-check floorplan-check-bad flow-clean
 
+# Only files whose content changed are replaced, so that the flow's date
+# checks redo a level only when its own sources changed
 rtl-snapshot:
-	rm -rf $(FLOW_WORK)/snapshot
-	mkdir -p $(FLOW_WORK)/snapshot
-	git -C $(FLOW_ROOT) archive HEAD rtl | tar -x -C $(FLOW_WORK)/snapshot
+	rm -rf $(FLOW_WORK)/snapshot.new
+	mkdir -p $(FLOW_WORK)/snapshot.new $(FLOW_WORK)/snapshot/rtl
+	git -C $(FLOW_ROOT) archive HEAD rtl | tar -x -m -C $(FLOW_WORK)/snapshot.new
+	for file in $(FLOW_WORK)/snapshot.new/rtl/*; do \
+	  cmp -s $$file $(FLOW_WORK)/snapshot/rtl/$${file##*/} || cp $$file $(FLOW_WORK)/snapshot/rtl/; done
+	for file in $(FLOW_WORK)/snapshot/rtl/*; do \
+	  [ -e $(FLOW_WORK)/snapshot.new/rtl/$${file##*/} ] || rm $$file; done
+	rm -rf $(FLOW_WORK)/snapshot.new
 	git -C $(FLOW_ROOT) rev-parse HEAD > $(FLOW_WORK)/snapshot/commit
 
 idwt-synth:
@@ -61,6 +68,10 @@ idwt-report:
 # Clock tree with the row store's early branch, then the budgets and repair
 idwt-tree:
 	$(call orfs,vdec_idwt) cts
+
+# Global route alone, where floorplan changes are judged
+idwt-grt:
+	$(call orfs,vdec_idwt) grt
 
 # Global and detailed routing with antenna repair, then filler cells. Setup
 # reads worse on global-route estimates than after the tree or extraction, so

@@ -21,9 +21,18 @@ if {[llength $macros] != 4} {
   utl::error FLW 701 "Expected four row-store macros, found [llength $macros]"
 }
 
-# Facing pairs, lower macro in MX
+# Facing pairs, lower macro in MX. Macros m and m+2 hold the same half of
+# the even and odd words, so the read mux and the write data of each half stay
+# in one channel: the lower channel takes macros 0 and 2, the upper 1 and 3.
+set order {}
+foreach entry $macros {
+  if {![regexp {g_macro\\?\[(\d)\\?\]} [lindex $entry 0] -> m]} {
+    utl::error FLW 702 "No row-store index in [lindex $entry 0]"
+  }
+  lappend order [list [expr {($m % 2) * 2 + $m / 2}] [lindex $entry 1]]
+}
 set index 0
-foreach entry [lsort -dictionary -index 0 $macros] {
+foreach entry [lsort -integer -index 0 $order] {
   set inst [lindex $entry 1]
   set master [$inst getMaster]
   set width [ord::dbu_to_microns [$master getWidth]]
