@@ -119,6 +119,12 @@ top-tree:
 top-report:
 	$(call report,vdec_top,3_5_place_dp) REPORT_WIDTH=960
 
+# Worst paths of a stage: make -f flow/flow.mk paths-vdec_top PATHS_STAGE=3_5_place_dp
+PATHS_STAGE ?= 3_5_place_dp
+paths-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_paths.tcl REPORT_STAGE=$(PATHS_STAGE) \
+	  RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE)
+
 flow-clean:
 	rm -rf $(FLOW_WORK)/vdec_idwt $(FLOW_WORK)/vdec_top
 
