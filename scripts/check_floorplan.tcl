@@ -73,6 +73,12 @@ if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK)} {
 # Outline
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
+# CHECK_CORE (width and height in um) stands in for the core of the database,
+# to show that the outline figures fail on a wrong outline
+if {[info exists ::env(CHECK_CORE)] && $::env(CHECK_CORE) ne ""} {
+  lassign $::env(CHECK_CORE) core_width core_height
+  puts "note the core was set to $core_width x $core_height um on purpose"
+}
 if {$level eq "vdec_top"} {
   set aspect [expr {$core_width / $core_height}]
   if {abs($aspect - 1.5) > 0.02} {
@@ -131,6 +137,20 @@ if {$level eq "vdec_top"} {
   } else {
     pass [format "flat utilization %.1f%% (%s)" $utilization $figures]
   }
+}
+
+# CHECK_ONLY=outline ends here with the outline figures on one line
+if {[info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY) eq "outline"} {
+  if {$level eq "vdec_top" && $partition_area <= 0} {
+    fail "no area for vdec_idwt in SLOW_LIB_FILES, so the top cells still hold the partition"
+  }
+  if {$level eq "vdec_top"} {
+    set figures [format "core %.2f x %.2f um, aspect %.3f, flat utilization %.1f%%" $core_width $core_height $aspect $utilization]
+  } else {
+    set figures [format "outline %.1f x %.1f um" $die_width $die_height]
+  }
+  puts "outline $level $::env(CHECK_STAGE): $figures, [expr {$failures ? "$failures failures" : "passed"}]"
+  exit [expr {$failures ? 1 : 0}]
 }
 
 # Macros

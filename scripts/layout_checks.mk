@@ -1,0 +1,129 @@
+# Layout checks of both levels: flat timing, hold-repair area, outline figures
+LAYOUT_WORK ?= $(ROOT)/build/layout_checks
+LAYOUT_FLOW ?= $(ROOT)/build/flow
+LAYOUT_SCRIPTS = $(ROOT)/scripts
+LAYOUT_PYTHON ?= python3
+LAYOUT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+LAYOUT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+LAYOUT_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+.PHONY: flat-timing flat-timing-early flat-timing-bad flat-timing-bad-period flat-timing-bad-spef
+.PHONY: hold-area hold-area-bad outline outline-bad
+
+# Flat timing
+FLAT_TOP_NETLIST ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.v
+FLAT_IDWT_NETLIST ?= $(LAYOUT_FLOW)/vdec_idwt/results/6_final.v
+FLAT_TOP_SPEF ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.spef
+FLAT_IDWT_SPEF ?= $(LAYOUT_FLOW)/vdec_idwt/results/6_final.spef
+FLAT_IDWT_VIEWS ?= $(LAYOUT_FLOW)/vdec_idwt/results
+FLAT_SCOPES ?= flat
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_JOBS ?= 4
+FLAT_PARASITICS ?= extracted
+flat_timing = $(LAYOUT_PYTHON) $(LAYOUT_SCRIPTS)/flat_timing/run_timing.py --root $(ROOT) \
+  --top-netlist $(FLAT_TOP_NETLIST) --idwt-netlist $(FLAT_IDWT_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+  --idwt-views $(FLAT_IDWT_VIEWS) --scopes "$(FLAT_SCOPES)" --jobs $(FLAT_JOBS) --parasitics "$(FLAT_PARASITICS)"
+
+flat-timing:
+	$(flat_timing) --idwt-spef $(FLAT_IDWT_SPEF) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --work $(LAYOUT_WORK)/flat_timing
+
+# Development run on the databases after the clock tree, with parasitics
+# estimated from placement. Each level is timed alone when the partition's
+# ports differ from the top's instance of it.
+FLAT_DEVDB ?= $(ROOT)/build/devdb
+EARLY_VIEWS = $(LAYOUT_WORK)/flat_timing_early/views
+early_view = VIEW_ODB=$(FLAT_DEVDB)/$(1)/4_cts.odb VIEW_SDC=$(FLAT_DEVDB)/$(1)/4_cts.sdc VIEW_OUT=$(EARLY_VIEWS)/$(2) \
+  VIEW_LIBS="$(LAYOUT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(LAYOUT_SRAMS),$(LAYOUT_SRAM_LIB)/$(sram)_slow_1p08V_125C.lib) $(3)" \
+  openroad -no_init -no_splash -exit -threads 1 $(LAYOUT_SCRIPTS)/flat_timing/estimate_views.tcl > $(EARLY_VIEWS)/$(2).log 2>&1
+flat-timing-early:
+	rm -rf $(EARLY_VIEWS)
+	mkdir -p $(EARLY_VIEWS)
+	$(call early_view,idwt,vdec_idwt) & idwt=$$!; \
+	$(call early_view,top,vdec_top,$(FLAT_DEVDB)/idwt/vdec_idwt_slow.lib) || { echo "FAIL top views, see $(EARLY_VIEWS)/vdec_top.log"; exit 1; }; \
+	wait $$idwt || { echo "FAIL partition views, see $(EARLY_VIEWS)/vdec_idwt.log"; exit 1; }
+	$(LAYOUT_PYTHON) $(LAYOUT_SCRIPTS)/flat_timing/run_timing.py --root $(ROOT) --scopes auto \
+	  --top-netlist $(EARLY_VIEWS)/vdec_top.v --idwt-netlist $(EARLY_VIEWS)/vdec_idwt.v \
+	  --top-spef $(EARLY_VIEWS)/vdec_top.spef --idwt-spef $(EARLY_VIEWS)/vdec_idwt.spef --idwt-views $(FLAT_DEVDB)/idwt \
+	  --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --jobs $(FLAT_JOBS) \
+	  --parasitics "estimated from placement" --work $(LAYOUT_WORK)/flat_timing_early
+
+# Failure runs: clk at 4 ns, and the partition's SPEF missing. Each passes
+# only when the check fails for that reason. FLAT_SCOPES=idwt and the early
+# views in the variables above run them before the final databases exist.
+FLAT_BAD_MODES ?= func
+# The fast corner has the most setup room, so a failure there comes from the clock
+FLAT_BAD_CORNERS ?= fast
+flat-timing-bad: flat-timing-bad-period flat-timing-bad-spef
+
+flat-timing-bad-period:
+	if $(flat_timing) --idwt-spef $(FLAT_IDWT_SPEF) --modes "$(FLAT_BAD_MODES)" --corners "$(FLAT_BAD_CORNERS)" \
+	  --extra-sdc $(LAYOUT_SCRIPTS)/flat_timing/tight_clock.sdc --work $(LAYOUT_WORK)/flat_timing_bad_period; then \
+	  echo "flat-timing-bad-period: the check passed clk at 4 ns"; exit 1; fi
+	if grep -q '^FAIL .*: setup: ' $(LAYOUT_WORK)/flat_timing_bad_period/summary.txt && \
+	  grep -q 'clocks clk 4.000' $(LAYOUT_WORK)/flat_timing_bad_period/summary.txt; then \
+	  echo "flat-timing-bad-period: the check failed on setup with clk at 4 ns, as it should"; \
+	else echo "flat-timing-bad-period: the check failed, but not on setup"; exit 1; fi
+
+flat-timing-bad-spef:
+	if $(flat_timing) --idwt-spef $(LAYOUT_WORK)/flat_timing_bad_spef/missing.spef --modes "$(FLAT_BAD_MODES)" \
+	  --corners "$(FLAT_BAD_CORNERS)" --work $(LAYOUT_WORK)/flat_timing_bad_spef; then \
+	  echo "flat-timing-bad-spef: the check passed without the partition's SPEF"; exit 1; fi
+	if grep -q '^FAIL .*SPEF missing' $(LAYOUT_WORK)/flat_timing_bad_spef/summary.txt && \
+	  grep -q '^FAIL .*loaded nets without parasitics' $(LAYOUT_WORK)/flat_timing_bad_spef/summary.txt; then \
+	  echo "flat-timing-bad-spef: the check failed on the missing SPEF and its bare nets, as it should"; \
+	else echo "flat-timing-bad-spef: the check failed, but not on the missing SPEF"; exit 1; fi
+
+# Hold-repair area
+HOLD_ODBS ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.odb $(LAYOUT_FLOW)/vdec_idwt/results/6_final.odb
+HOLD_BAD_SOURCE ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.odb
+HOLD_LIMIT ?= 10
+hold_area = HOLD_ODB=$(1) HOLD_LIMIT=$(HOLD_LIMIT) openroad -no_init -no_splash -exit -threads 1 $(LAYOUT_SCRIPTS)/hold_area/hold_area.tcl
+
+hold-area:
+	mkdir -p $(LAYOUT_WORK)/hold_area
+	failed=0; for odb in $(HOLD_ODBS); do \
+	  $(call hold_area,$$odb) > $(LAYOUT_WORK)/hold_area/run.log 2>&1 || failed=1; \
+	  grep -E '^(ok|FAIL|Error|\[ERROR)|: (standard|hold)' $(LAYOUT_WORK)/hold_area/run.log || failed=1; \
+	  grep -q -E '^(ok|FAIL)' $(LAYOUT_WORK)/hold_area/run.log || { echo "FAIL no result for $$odb"; failed=1; }; \
+	done; \
+	if [ $$failed = 0 ]; then echo "hold area: pass"; else echo "hold area: FAIL"; exit 1; fi
+
+# The same check on a copy with buffers named hold<N> added, a fifth of the cell area
+hold-area-bad:
+	mkdir -p $(LAYOUT_WORK)/hold_area
+	HOLD_ODB=$(HOLD_BAD_SOURCE) HOLD_BAD_ODB=$(LAYOUT_WORK)/hold_area/bad.odb \
+	  openroad -no_init -no_splash -exit -threads 1 $(LAYOUT_SCRIPTS)/hold_area/add_hold_buffers.tcl > $(LAYOUT_WORK)/hold_area/bad_copy.log 2>&1 \
+	  || { cat $(LAYOUT_WORK)/hold_area/bad_copy.log; echo "hold-area-bad: no spoilt copy"; exit 1; }
+	grep '^added' $(LAYOUT_WORK)/hold_area/bad_copy.log
+	if $(call hold_area,$(LAYOUT_WORK)/hold_area/bad.odb) > $(LAYOUT_WORK)/hold_area/bad.log 2>&1; then \
+	  cat $(LAYOUT_WORK)/hold_area/bad.log; echo "hold-area-bad: the check passed the spoilt copy"; exit 1; fi
+	if grep -q '^FAIL .*hold repair' $(LAYOUT_WORK)/hold_area/bad.log; then \
+	  grep -E '^FAIL|: (standard|hold)' $(LAYOUT_WORK)/hold_area/bad.log; \
+	  echo "hold-area-bad: the check failed the copy with extra hold buffers, as it should"; \
+	else cat $(LAYOUT_WORK)/hold_area/bad.log; echo "hold-area-bad: the check failed, but not on the hold area"; exit 1; fi
+
+# Outline figures of the final top, through the floorplan check
+OUTLINE_ODB ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.odb
+OUTLINE_REPORTS ?= $(LAYOUT_FLOW)/vdec_top/reports
+OUTLINE_IDWT_VIEWS ?= $(LAYOUT_FLOW)/vdec_idwt/results
+# Aspect 1.14 and about 71% flat utilization, outside both limits
+OUTLINE_BAD_CORE ?= 2400 2105.46
+outline_check = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/vdec_top/config.mk NUM_CORES=1 \
+  IDWT_DIR=$(OUTLINE_IDWT_VIEWS) WORK_HOME=$(LAYOUT_WORK)/outline RESULTS_DIR=$(dir $(OUTLINE_ODB)) \
+  REPORTS_DIR=$(OUTLINE_REPORTS) LOG_DIR=$(LAYOUT_WORK)/outline OBJECTS_DIR=$(LAYOUT_WORK)/outline/objects \
+  run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/check_floorplan.tcl CHECK_STAGE=$(basename $(notdir $(OUTLINE_ODB))) CHECK_ONLY=outline
+
+outline:
+	mkdir -p $(LAYOUT_WORK)/outline
+	$(outline_check) RUN_LOG_NAME_STEM=outline > $(LAYOUT_WORK)/outline.log 2>&1 || { grep -E '^(ok|FAIL|note|outline|Error|\[ERROR)' $(LAYOUT_WORK)/outline.log; exit 1; }
+	grep -E '^(ok|FAIL|outline)' $(LAYOUT_WORK)/outline.log
+
+outline-bad:
+	mkdir -p $(LAYOUT_WORK)/outline
+	if $(outline_check) RUN_LOG_NAME_STEM=outline_bad CHECK_CORE="$(OUTLINE_BAD_CORE)" > $(LAYOUT_WORK)/outline_bad.log 2>&1; then \
+	  grep -E '^(ok|FAIL|note|outline)' $(LAYOUT_WORK)/outline_bad.log; echo "outline-bad: the check passed a $(OUTLINE_BAD_CORE) um core"; exit 1; fi
+	grep -E '^(ok|FAIL|note|outline|Error|\[ERROR)' $(LAYOUT_WORK)/outline_bad.log
+	if grep -q -E '^FAIL (core aspect|flat utilization)' $(LAYOUT_WORK)/outline_bad.log; then \
+	  echo "outline-bad: the check failed the $(OUTLINE_BAD_CORE) um core on its figures, as it should"; \
+	else echo "outline-bad: the check failed, but not on the outline figures"; exit 1; fi
