@@ -15,7 +15,7 @@ report = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place
   QT_QPA_PLATFORM=offscreen RUN_LOG_NAME_STEM=report_$(2)
 
 .PHONY: rtl-snapshot idwt-lanes idwt-synth idwt-place idwt-repair idwt-tree idwt-grt idwt-route idwt-final idwt-report idwt-abstract
-.PHONY: top-synth top-place top-repair top-tree top-report
+.PHONY: top-synth top-place top-repair top-tree top-grt top-route top-final top-report
 .PHONY: floorplan-check floorplan-check-bad flow-clean
 
 # Only files whose content changed are replaced, so that the flow's date
@@ -110,10 +110,19 @@ top-place:
 top-repair:
 	$(call orfs,vdec_top) 3_6_place_repair_timing
 
-# The tree with the SRAM branches but without the repair after it, which does
-# not finish on the precinct buffer's arbitration paths yet
+# The tree with the macro branches and the AXI clock balanced, then the
+# budgets and repair
 top-tree:
-	$(call orfs,vdec_top) POST_CTS_TCL=$(FLOW_ROOT)/flow/vdec_top/sram_clock_branches.tcl cts
+	$(call orfs,vdec_top) cts
+
+top-grt:
+	$(call orfs,vdec_top) grt
+
+top-route:
+	$(call orfs,vdec_top) TNS_END_PERCENT=10 route
+
+top-final:
+	$(call orfs,vdec_top) finish
 
 # The viewer leaves out cells smaller than a few pixels, so the top needs the wider picture
 top-report:

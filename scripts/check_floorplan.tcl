@@ -89,8 +89,8 @@ if {$level eq "vdec_top"} {
 } else {
   set die_width [um [$die dx]]
   set die_height [um [$die dy]]
-  if {abs($die_width - 1118.0) > 30.0 || abs($die_height - 1452.0) > 30.0} {
-    fail [format "partition outline %.1f x %.1f um, want about 1118 x 1452" $die_width $die_height]
+  if {abs($die_width - 1214.0) > 30.0 || abs($die_height - 1452.0) > 30.0} {
+    fail [format "partition outline %.1f x %.1f um, want about 1214 x 1452" $die_width $die_height]
   } else {
     pass [format "partition outline %.1f x %.1f um" $die_width $die_height]
   }

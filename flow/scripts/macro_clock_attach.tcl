@@ -6,7 +6,12 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set lead [expr {$::env(MACRO_CLOCK_LEAD) * 1e-9}]
+# A caller with several groups of macros sets its own lead for each
+if {[info exists ::macro_clock_lead]} {
+  set lead [expr {$::macro_clock_lead * 1e-9}]
+} else {
+  set lead [expr {$::env(MACRO_CLOCK_LEAD) * 1e-9}]
+}
 set corner slow
 set group_span 100.0
 set max_fanout 8

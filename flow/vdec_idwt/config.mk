@@ -37,9 +37,10 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# Floorplan: outline sized from the N_LANES = 6 synthesis in the floorplan document
-export DIE_AREA = 0 0 1117.92 1451.52
-export CORE_AREA = 10.08 11.34 1107.84 1436.40
+# Floorplan: outline from the floorplan document, with a routing corridor east
+# of the row-store stack
+export DIE_AREA = 0 0 1213.92 1451.52
+export CORE_AREA = 10.08 11.34 1203.84 1436.40
 export MAKE_TRACKS = $(VDEC_ROOT)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL = $(VDEC_ROOT)/flow/scripts/fastroute.tcl
 export FOOTPRINT_TCL = $(VDEC_ROOT)/flow/vdec_idwt/pins.tcl

@@ -2,6 +2,7 @@
 set channel 70.0
 set back_gap 1.26
 set site_width 0.48
+set corridor 96.0
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -38,9 +39,17 @@ foreach entry [lsort -integer -index 0 $order] {
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
   set orient [expr {$index % 2 == 0 ? "MX" : "R0"}]
-  set x [expr {floor(($core_right - $width) / $site_width) * $site_width}]
+  set x [expr {floor(($core_right - $corridor - $width) / $site_width) * $site_width}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set y [expr {$y + $height + ($index % 2 == 0 ? $channel : $back_gap)}]
   incr index
 }
+
+# East corridor
+# Nothing crosses the stack below Metal5, so the nets between the two channels
+# and the logic north of the stack ran out of tracks on the west side. The
+# corridor east of the stack gives them a second way round and the channels a
+# second mouth. Cells may use a third of it.
+set stack_right [expr {$x + $width}]
+create_blockage -region [list $stack_right [ord::dbu_to_microns [$core yMin]] $core_right $y] -max_density 30

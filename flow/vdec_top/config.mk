@@ -81,6 +81,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(VDEC_ROOT)/flow/vdec_top/pre_cts.tcl
 export POST_CTS_TCL = $(VDEC_ROOT)/flow/vdec_top/post_cts.tcl
 export MACRO_CLOCK_LEAD = 0.7
+# The partition's own tree takes 2.34 ns to its registers' mean at the slow
+# corner (its tree run), so its pin is clocked that much ahead.
+export PARTITION_CLOCK_LEAD = 2.34
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100

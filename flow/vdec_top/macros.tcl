@@ -1,6 +1,5 @@
 # Top macro placement
 set west_zone 1000.0
-set column_gap 20.0
 set channel 70.0
 set back_gap 1.26
 set site_width 0.48
@@ -8,6 +7,7 @@ set site_width 0.48
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_height [ord::dbu_to_microns [$core dy]]
 
@@ -67,6 +67,11 @@ put [lindex $fifos 0] $core_left [expr {$y + $fifo_height + $channel}] R0
 set store [macros_of $block RM_IHPSG13_2P_512x32_c2_bm_bist 1]
 put [lindex $store 0] $core_left $core_bottom MX
 
-# Partition east of the column
+# Partition in the south-east corner
+# The strip between the column and the partition holds the buffer's queues
+# and arbiters, next to the partition's client pins and the channels' east
+# mouths. With the partition against the column, every client net had to go
+# round its north end.
 set partition [macros_of $block vdec_idwt 1]
-put [lindex $partition 0] [snap [expr {$column_left + $bank_width + $column_gap}] $site_width] $core_bottom R0
+lassign [size_of [lindex $partition 0]] partition_width partition_height
+put [lindex $partition 0] [snap [expr {$core_right - $partition_width}] $site_width] $core_bottom R0

@@ -3,7 +3,21 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set core [$block getCoreArea]
 set axil_span 1000.0
+
+# The partition fills the south-east corner of the core (see macros.tcl), so
+# the east pins sit above it and the south pins west of it
+set partition_master ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vdec_idwt"} { set partition_master [$inst getMaster] }
+}
+if {$partition_master eq ""} {
+  utl::error FLW 741 "No vdec_idwt instance for the pin plan"
+}
+set partition_top [expr {[ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_microns [$partition_master getHeight]]}]
+set partition_left [expr {[ord::dbu_to_microns [$core xMax]] - [ord::dbu_to_microns [$partition_master getWidth]]}]
 
 set west {}
 set east {}
@@ -25,13 +39,13 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $west -region left:*
 
 # Pixel stream
-set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names $east -region right:[expr {$partition_top + 20.0}]-[expr {$die_height - 10.0}]
 
 # Register slave and BIST, north edge
 set_io_pin_constraint -pin_names $axil -region top:10.0-$axil_span
 set_io_pin_constraint -pin_names $bist -region top:[expr {$axil_span + 10.0}]-[expr {$die_width - 10.0}]
 
 # Scan ports
-set_io_pin_constraint -pin_names $south -region bottom:*
+set_io_pin_constraint -pin_names $south -region bottom:10.0-[expr {$partition_left - 20.0}]
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.96

@@ -1,18 +1,27 @@
-# SRAM clock branches, one for each zone
+# Macro clock branches, one for each zone
 # The precinct column and the west zone's FIFO pair and count store lie too
 # far apart for one branch, so the shared hook runs once for each group of
-# macros, and each branch's cells are renamed before the next run.
+# macros, and each branch's cells are renamed before the next run. The
+# partition's pin gets a branch of its own, earlier than the SRAMs' by its
+# internal tree, so that its registers see the edge with the top's.
 set block [ord::get_db_block]
 set all_pins $::macro_clock_pins
 set zones [dict create]
 foreach entry $all_pins {
   set master [[[$block findInst [lindex $entry 0]] getMaster] getName]
-  set zone [expr {[string match RM_IHPSG13_1P_* $master] ? "column" : "west"}]
+  if {$master eq "vdec_idwt"} {
+    set zone partition
+  } elseif {[string match RM_IHPSG13_1P_* $master]} {
+    set zone column
+  } else {
+    set zone west
+  }
   dict lappend zones $zone $entry
 }
 
 dict for {zone pins} $zones {
   set ::macro_clock_pins $pins
+  set ::macro_clock_lead [expr {$zone eq "partition" ? $::env(PARTITION_CLOCK_LEAD) : $::env(MACRO_CLOCK_LEAD)}]
   source [file join [file dirname [info script]] .. scripts macro_clock_attach.tcl]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -28,3 +37,4 @@ dict for {zone pins} $zones {
   }
 }
 set ::macro_clock_pins $all_pins
+unset ::macro_clock_lead
