@@ -5,8 +5,10 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 
 include flow/flow.mk
+include scripts/sim_checks.mk
+include scripts/layout_checks.mk
 
-.PHONY: test model-test bench cases early-idwt early-top idwt-early-views floorplan-check-idwt
+.PHONY: test model-test bench cases early-idwt early-top idwt-early-views floorplan-check-idwt signoff
 
 # Continuous integration: model, bench and mutants, the partition placed,
 # the early sign-off of both levels and the floorplan check
@@ -33,3 +35,8 @@ floorplan-check-idwt:
 # Views of the floorplanned partition, enough for the top's synthesis in CI
 idwt-early-views:
 	$(MAKE) idwt-abstract IDWT_VIEW_SOURCE=2_floorplan
+
+# Both levels from the committed sources to GDS, the sign-off command at both
+# levels and the project's own checks, with a summary in build/signoff
+signoff:
+	scripts/signoff_all.sh
