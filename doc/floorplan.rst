@@ -3,7 +3,7 @@ Sivash-VDEC floorplan
 
 Sivash-VDEC is built at two levels. ``vdec_idwt``, the inverse wavelet
 transform with its four row-store macros, is hardened first as a block of
-1,118 x 1,452 um. ``vdec_top`` then places it like a macro beside the
+1,214 x 1,452 um. ``vdec_top`` then places it like a macro beside the
 precinct buffer, together with the eleven SRAMs of the front end and the
 buffer. Both levels use the IHP SG13G2 cells and the kit's SRAMs, and both are
 run by ORFS with the settings in ``flow/vdec_idwt`` and ``flow/vdec_top`` and
@@ -100,11 +100,22 @@ sits in the south-west corner in MX, with its pins facing north towards the
 unpacker. ``vdec_regs`` settles in the north-west under the ``s_axil_*``
 pins.
 
-The east zone is 1,374 um wide. The partition is placed in R0 20 um east of
-the column, on the south edge of the core, so its west pins face the
-column. The 654 um left above it form the north-east corner, where
+The east zone is 1,374 um wide. The partition is placed in R0 in the
+south-east corner of the core, flush with its east and south edges, so
+that its west pins face the column across a strip of about 160 um. The
+strip holds the precinct buffer's client queues and arbiters, between the
+partition's client pins and the east mouths of the bank channels. The
+654 um left above the partition form the north-east corner, where
 ``vdec_fmt`` sits beside the ``m_axis_*`` pins and the partition's row
 queue pins.
+
+The partition first sat 20 um east of the column. That gap held no rows,
+so every net between the partition's clients and the buffer went round
+the north end of the partition, and the placer put the queues and the
+arbiters there, up to 1,400 um from the banks they serve. The top's worst
+slack before repair went from -3.60 to -2.73 ns when the partition moved
+to the corner, and setup repair then closed to -0.06 ns (see the top
+placement run record).
 
 Every macro has a 10 um keep-out (``MACRO_PLACE_HALO``) in which no row is
 left, so the macro pins stay reachable and no cell sits under the macro's
@@ -151,9 +162,20 @@ into every flop's recovery check, a path that only shift mode has.
 Partition outline and macros
 ----------------------------
 
-The four row-store macros form two facing pairs stacked against the east
-core edge, with the same 70 um channels and a 1.26 um gap between the
-pairs. The stack starts three rows (11.34 um) above the core's lower edge,
+The four row-store macros form two facing pairs stacked 96 um from the
+east core edge, with the same 70 um channels and a 1.26 um gap between
+the pairs. A word of the row store is spread over macros ``2 * (w & 1)``
+and ``2 * (w & 1) + 1``, so macros 0 and 2 hold bits 31:0 of the even and
+odd words and macros 1 and 3 bits 63:32. The lower channel takes macros 0
+and 2 and the upper channel 1 and 3, so the read mux and the write data of
+each half stay inside one channel. The 96 um corridor between the stack
+and the east core edge holds no cells. Nothing crosses a macro below
+Metal5, so without the corridor every net between the two channels and
+the logic north of the stack had to leave by the channels' west mouths and
+share the lane strip with the lifting lanes, and global routing overflowed
+there and over the stack (see the partition routing run record).
+
+The stack starts three rows (11.34 um) above the core's lower edge,
 so that the bottom Metal1 rail does not run into the lower macro. The
 stack is ``4 x 219.77 + 2 x 70 + 1.26 = 1,020.3 um`` high. The lifting
 lanes sit west of it, next to the buffer client pins, and a band of 383 um
@@ -169,15 +191,17 @@ keep-outs blocks ``695.49 x 1,030.34 = 716,600 um2``, of which the two
 channels give back 68,500 um2, so the core is 1.564 mm2. We kept the height
 of the first outline, which the stack and a north band of 383 um set and
 which leaves the client pins on the west edge about 2 um apart, and
-narrowed the lane strip. The core is ``1,564,300 / 1,425.06 = 1,097.7 um``
-wide, which rounds up to 2,287 sites:
+narrowed the lane strip. The core was ``1,564,300 / 1,425.06 = 1,097.7 um``
+wide, which rounds up to 2,287 sites. The corridor then added 200 sites
+(96 um), so the core is 2,487 sites wide:
 
 ================ ======================== =========================================
 item             size (um)                derivation
 ================ ======================== =========================================
-die              1,117.92 x 1,451.52      core plus margins
-core             1,097.76 x 1,425.06      x 10.08 to 1,107.84, y 11.34 to 1,436.40
-macro stack      685.49 x 1,020.34        flush with the east core edge, y from 22.68
+die              1,213.92 x 1,451.52      core plus margins
+core             1,193.76 x 1,425.06      x 10.08 to 1,203.84, y 11.34 to 1,436.40
+macro stack      685.49 x 1,020.34        96 um from the east core edge, y from 22.68
+corridor         96 x 1,020               east of the stack, no cells
 lane strip       402 x 1,040              core west edge to the macros' keep-out
 north band       1,098 x 383              above the stack's keep-out
 free core        about 916,300 um2        strip, band and the two channels
@@ -379,7 +403,7 @@ Checking a floorplan
 
 ``make -f flow/flow.mk floorplan-check`` runs ``scripts/check_floorplan.tcl``
 on the placed database of both levels with the flow's own settings. It
-checks the outline (1.5:1 at the top, 1,118 x 1,452 um for the
+checks the outline (1.5:1 at the top, 1,214 x 1,452 um for the
 partition), the flat utilization at the top (53 +/- 3%), the macros (R0 or
 MX, fixed, inside the core, no row in a keep-out), a via on every SRAM
 supply pin shape, one connected grid for each supply, every pin's edge and

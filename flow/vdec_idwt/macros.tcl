@@ -50,6 +50,8 @@ foreach entry [lsort -integer -index 0 $order] {
 # Nothing crosses the stack below Metal5, so the nets between the two channels
 # and the logic north of the stack ran out of tracks on the west side. The
 # corridor east of the stack gives them a second way round and the channels a
-# second mouth. Cells may use a third of it.
+# second mouth. It holds no cells: with a third of it open to cells, global
+# placement put some there that detailed placement could not legalize within
+# its reach (DPL-0036).
 set stack_right [expr {$x + $width}]
-create_blockage -region [list $stack_right [ord::dbu_to_microns [$core yMin]] $core_right $y] -max_density 30
+create_blockage -region [list $stack_right [ord::dbu_to_microns [$core yMin]] $core_right $y]
