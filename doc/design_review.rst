@@ -112,7 +112,7 @@ Plan review
        traffic can corrupt the stream.
      - moderate
      - BIST through the functional port with the core stalled; each wrapper
-       holds ``MEN`` low one cycle either side of a change.
+       drops BIST accesses in the two cycles after a change of source.
      - Bench run ``bist`` on every macro kind in mid-traffic.
 
 Second review of the plan
@@ -260,3 +260,58 @@ again against the statement of work and the specification alone.
        document.
      - Bench runs ``errors``, ``core_reset``, ``axil_reset``,
        ``registers`` and ``bist``.
+
+
+Review of the registered bank requests
+--------------------------------------
+
+The top's worst placed paths ran from the bank wrappers across the precinct
+column to the arbiters and back to the macro pins (see the top placement run
+record). The 1P wrapper now registers each core request beside its macro,
+reads return one cycle later, and the buffer keeps its own copy of ``hold``
+beside the arbiters. This change was reviewed against the statement of work
+alone, with cycle-by-cycle cases through the RTL and a throwaway testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - On pictures taller than the 16-line workload the figure fell below
+       2,500 (2,498 at 64 lines, 2,496 at 128). The vertical step's
+       readers had 8 entries, and their credit loop grew to exactly 8
+       cycles, so bank conflicts stalled the sweep.
+     - serious
+     - The vertical step's readers hold 9 entries (``READ_DEPTH``).
+       Deeper horizontal readers were tried in the review and lowered the
+       figure, since their extra reads contend with the sweep.
+     - The workload case is now 1920 x 64. It fails at 8 entries (2,498)
+       and passes at 9 (2,562).
+   * - D2
+     - The bank channels cannot hold the pair logic: with the request
+       flops it comes to about 41,600 um2 after the scan swap, against
+       39,200 um2 of rows in a channel.
+     - moderate
+     - The pair logic spills to the channel's mouths next to the column,
+       and only the request flops need to sit near the pins.
+     - Top placement run record (request flops within a channel's reach,
+       worst path into them -0.06 ns).
+   * - D3
+     - The change had no row in this table.
+     - minor
+     - This section.
+     - None needed.
+   * - D4
+     - The text still said ``MEN`` is held low the cycle before a change
+       of source, that reads return three or more cycles after
+       acceptance, and the unit test's README gave 4 cycles unloaded.
+     - minor
+     - The specification, the interface document and the README now give
+       the guard cycles as they are and five cycles at least.
+     - Unit test ``tb_sram_1p`` checks the core access in the first guard
+       cycle; ``tb_pbuf`` measures 5 to 33 cycles.

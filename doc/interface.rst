@@ -184,8 +184,8 @@ bits 31:0 of ``bist_din``, ``bist_bm`` and ``bist_dout`` (bits 63:32 of the
 data read are zero), and the 256-word FIFO macros ignore address bit 8.
 
 An access sampled in the cycle in which ``bist_en`` or ``bist_sel``
-changes, or in the cycle after, is dropped, because the macro's enable is
-held low around a change of source.
+changes, or in the cycle after, is dropped. Those are the wrappers' guard
+cycles, in which a precinct bank may still perform the core's last request.
 
 The core stalls from the first sampled ``bist_en`` until two cycles after
 the first sampled low. Memory reads already issued by the core complete.

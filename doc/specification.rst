@@ -366,7 +366,7 @@ Eleven clients share the eight banks. Each has a two-entry request queue
 in the buffer with a registered ready, so every signal at a client
 boundary is a flop output. A request is performed in queue order; each
 bank serves one queue head a cycle, chosen round robin. Read data returns
-on the client's ``rvalid``/``rdata`` in request order, three or more
+on the client's ``rvalid``/``rdata`` in request order, five or more
 cycles after acceptance. The scoreboard holds a dequantizer request at the
 queue head.
 
@@ -666,10 +666,11 @@ the request and holds until the next read returns. For the 32-bit macros
 bits 31:0 are used and ``bist_dout[63:32]`` is zero; for the 256-word FIFO
 macros address bit 8 is ignored.
 
-Each wrapper holds ``MEN`` low in the cycle before and the cycle after its
-source changes between the core and BIST, or between BIST selected and not
-selected. A BIST access sampled in the cycle of a change of ``bist_en`` or
-``bist_sel`` or in the cycle after it is dropped. The core stall starts
+Each wrapper drops BIST accesses in the two cycles after its source
+changes between the core and BIST, or between BIST selected and not
+selected: a BIST access sampled in the cycle of a change of ``bist_en`` or
+``bist_sel`` or in the cycle after it is dropped. A 1P wrapper may perform
+one last registered core request in the first of those cycles. The core stall starts
 with the sample of ``bist_en`` high and ends two cycles after the sample of
 it low. Contents left by BIST writes are not restored.
 

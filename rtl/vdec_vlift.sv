@@ -95,7 +95,7 @@ module vdec_vlift (
 
   import vdec_pkg::*;
 
-  localparam int READ_DEPTH = 8;
+  localparam int READ_DEPTH = 9;
   localparam int LOW_DEPTH = 4;
   localparam int HIGH_DEPTH = 5;
   localparam logic [10:0] REGION = 11'(REGION_WORDS);

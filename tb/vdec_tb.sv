@@ -6,8 +6,8 @@ module vdec_tb;
   timeprecision 1ps;
 
   // Array sizes: workload has the most beats, largest_count the most words
-  localparam int MAX_WORDS = 4096;
-  localparam int MAX_BEATS = 16384;
+  localparam int MAX_WORDS = 16384;
+  localparam int MAX_BEATS = 65536;
   localparam int MAX_PICTURES = 8;
   localparam int MAX_HYPOTHESES = 8;
   localparam int MAX_RETURNS = 16;

@@ -108,7 +108,7 @@ def bad_picture(width=64, **settings):
 
 def case_workload():
     case = Case("workload")
-    source = natural_picture(1920, 16, 1)
+    source = natural_picture(1920, 64, 1)
     params = EncodeParams(slice_height=2, target_bpp=3.0,
                           count_mode=mixed_modes, significance=alternate)
     case.add(encoder.build(*source, params), source=source)
