@@ -125,8 +125,9 @@ top-final:
 	$(call orfs,vdec_top) finish
 
 # The viewer leaves out cells smaller than a few pixels, so the top needs the wider picture
+TOP_REPORT_STAGE ?= 3_6_place_repair_timing
 top-report:
-	$(call report,vdec_top,3_5_place_dp) REPORT_WIDTH=960
+	$(call report,vdec_top,$(TOP_REPORT_STAGE)) REPORT_WIDTH=960
 
 # Worst paths of a stage: make -f flow/flow.mk paths-vdec_top PATHS_STAGE=3_5_place_dp
 PATHS_STAGE ?= 3_5_place_dp
