@@ -66,3 +66,22 @@ Not done here
 Detailed routing was not started on this run, because the vertical step's
 readers changed right after (see the design review's section on the
 registered bank requests), and the partition was run again from synthesis.
+
+
+Placement on the final partition RTL
+------------------------------------
+
+With the vertical readers 9 deep (commit 9d9dc80) the partition was run
+again from synthesis on the corridor floorplan. Setup and hold repair at
+placement (``idwt-repair``, 4 threads) and the report on its database
+gave::
+
+    figure cells 32218
+    figure cell_area_um2 631901
+    figure utilization_pct 72.6
+    worst slack max -0.02
+    tns max -0.11
+
+which is within the 5% gate of -0.42 ns. The picture is
+``doc/vdec_idwt_place.png``: the empty corridor runs down the east side
+of the stack.
