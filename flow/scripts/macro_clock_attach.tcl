@@ -89,6 +89,11 @@ $head setPlacementStatus PLACED
 global_connect
 
 # Tap candidates: clock nets with room for one more load
+# Instance of a pin name, whose own name may hold slashes
+proc pin_instance {pin_name} {
+  return [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+}
+
 proc clock_arrival_at {pin_name corner} {
   set pin [get_pins $pin_name]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -118,11 +123,21 @@ if {![llength $tree_nets]} {
 lassign [::clock_arrival::measure [lindex [all_clocks] 0]] clock_name register_pins means
 set target [expr {[dict get $means $corner] - $lead}]
 
+# A caller may keep the taps near the pins, so that the branch delay measured
+# on one tap holds for the others
 set candidates {}
 foreach entry $tree_nets {
   lassign $entry net driver_pin
+  if {[info exists ::macro_clock_radius]} {
+    lassign [[pin_instance $driver_pin] getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $sum_x / $leaf_index) + abs($tap_y - $sum_y / $leaf_index)}]
+    if {$distance > [ord::microns_to_dbu $::macro_clock_radius]} continue
+  }
   set arrival [clock_arrival_at $driver_pin $corner]
   if {$arrival ne ""} { lappend candidates [list $arrival $net $driver_pin] }
+}
+if {![llength $candidates]} {
+  utl::error FLW 737 "No clock tap within reach of the macro branch"
 }
 
 proc macro_arrival {corner} {
@@ -144,7 +159,7 @@ proc hang_branch {head net driver_pin} {
   set input [$head findITerm A]
   if {[$input getNet] ne "NULL"} { $input disconnect }
   $input connect $net
-  set driver [[ord::get_db_block] findInst [lindex [split $driver_pin /] 0]]
+  set driver [pin_instance $driver_pin]
   lassign [$driver getLocation] x y
   $head setLocation $x $y
   estimate_parasitics -placement

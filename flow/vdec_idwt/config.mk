@@ -67,6 +67,9 @@ export SCAN_CHAINS = 4
 # overflow at the channel mouths and leave it to detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/vdec_idwt/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Timing is met after the tree, and the incremental route after the repair
+# at global route ran for over 25 minutes on the channel mouths' overflow
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock tree and repair
 # The row store's clock pins leave the clock net before the tree and hang on

@@ -68,6 +68,7 @@ export POST_RESIZE_TCL = $(VDEC_ROOT)/flow/vdec_top/post_resize.tcl
 # The resizer puts some repeaters over the partition, up to 470 um from the
 # nearest row, since the gap beside the column is all keep-out.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 600}
+export VDEC_DPL_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # Setup repair without buffer removal, whose estimate walked the whole fanout
 # cone of the tree buffers and held the first pass for over three minutes
@@ -81,9 +82,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(VDEC_ROOT)/flow/vdec_top/pre_cts.tcl
 export POST_CTS_TCL = $(VDEC_ROOT)/flow/vdec_top/post_cts.tcl
 export MACRO_CLOCK_LEAD = 0.7
-# The partition's own tree takes 2.34 ns to its registers' mean at the slow
+# The precinct banks take their inputs from the request flops beside their
+# pins, and the macro's setup time is negative (-0.7 ns), so their branch can
+# lead by the whole 0.85 to 1.0 ns of input hold. At 0.7 ns the top needed
+# 3,225 hold buffers, most of them on the bank pins in the channels.
+export COLUMN_CLOCK_LEAD = 1.2
+# The partition's own tree takes 2.62 ns to its registers' mean at the slow
 # corner (its tree run), so its pin is clocked that much ahead.
-export PARTITION_CLOCK_LEAD = 2.34
+export PARTITION_CLOCK_LEAD = 2.62
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100

@@ -12,7 +12,10 @@ foreach entry $all_pins {
   if {$master eq "vdec_idwt"} {
     set zone partition
   } elseif {[string match RM_IHPSG13_1P_* $master]} {
-    set zone column
+    if {![regexp {g_pair\\?\[(\d)\\?\]} [lindex $entry 0] -> pair]} {
+      utl::error FLW 745 "No bank pair in [lindex $entry 0]"
+    }
+    set zone column_$pair
   } else {
     set zone west
   }
@@ -21,7 +24,15 @@ foreach entry $all_pins {
 
 dict for {zone pins} $zones {
   set ::macro_clock_pins $pins
-  set ::macro_clock_lead [expr {$zone eq "partition" ? $::env(PARTITION_CLOCK_LEAD) : $::env(MACRO_CLOCK_LEAD)}]
+  # Each bank channel taps the tree near itself. One branch for the whole
+  # column ran a trunk over 1.8 mm and led by only 0.24 to 0.54 ns.
+  if {[string match column_* $zone]} {
+    set ::macro_clock_lead $::env(COLUMN_CLOCK_LEAD)
+    set ::macro_clock_radius 400.0
+  } else {
+    set ::macro_clock_lead [expr {$zone eq "partition" ? $::env(PARTITION_CLOCK_LEAD) : $::env(MACRO_CLOCK_LEAD)}]
+    unset -nocomplain ::macro_clock_radius
+  }
   source [file join [file dirname [info script]] .. scripts macro_clock_attach.tcl]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -38,3 +49,4 @@ dict for {zone pins} $zones {
 }
 set ::macro_clock_pins $all_pins
 unset ::macro_clock_lead
+unset -nocomplain ::macro_clock_radius
