@@ -26,3 +26,15 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
+
+# Incremental routes keep the overflow too
+# The stock stage routes again after power recovery without
+# -allow_congestion, and stopped (GRT-0116) on the 186 overflows left at
+# the upper channel's mouths, which the detailed router takes.
+rename global_route stock_global_route
+proc global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  stock_global_route {*}$args
+}
