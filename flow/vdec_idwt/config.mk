@@ -65,7 +65,7 @@ export SCAN_CHAINS = 4
 # Routing resources around the row store, set just before the router since
 # the floorplan stage has no macros in place yet. The router may finish with
 # overflow at the channel mouths and leave it to detailed routing.
-export PRE_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/vdec_idwt/pre_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/scripts/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Timing is met after the tree, and the incremental route after the repair
 # at global route ran for over 25 minutes on the channel mouths' overflow

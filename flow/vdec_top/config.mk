@@ -75,6 +75,10 @@ export VDEC_DPL_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export SKIP_BUFFER_REMOVAL = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(VDEC_ROOT)/flow/vdec_top/pre_repair.tcl
 
+# Routing resources around the SRAMs and the partition, as in the partition
+export PRE_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/scripts/pre_grt.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # Clock tree and repair
 # The SRAM clock pins leave the clock net before the tree and hang on an
 # early branch after it, 0.7 ns ahead of the registers at the slow corner.

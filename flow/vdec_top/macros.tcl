@@ -1,5 +1,5 @@
 # Top macro placement
-set west_zone 1000.0
+set west_zone 850.0
 set channel 70.0
 set back_gap 1.26
 set site_width 0.48

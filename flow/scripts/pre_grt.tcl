@@ -1,11 +1,11 @@
 # Channel mouths
-# Every net of the row store leaves its channel through a 70 um mouth on the
-# west side, and at the shared adjustments (0.65 on Metal2, 0.5 on Metal3)
-# the router found too few tracks there. Metal3 carries the mouths.
+# Every net of a macro channel leaves it through a 70 um mouth, and at the
+# shared adjustments (0.65 on Metal2, 0.5 on Metal3) the router found too few
+# tracks there. Metal3 carries the mouths.
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.2
 
-# Nothing crosses the row store below Metal5
+# Nothing crosses an SRAM below Metal5
 # The gaps between the SRAM's Metal2 and Metal4 obstructions look free to
 # the global router. The pin edge keeps one cell of 8 um.
 set block [ord::get_db_block]
@@ -29,8 +29,9 @@ foreach net [$block getNets] {
 
 # Incremental routes keep the overflow too
 # The stock stage routes again after power recovery without
-# -allow_congestion, and stopped (GRT-0116) on the 186 overflows left at
-# the upper channel's mouths, which the detailed router takes.
+# -allow_congestion, and stopped the partition (GRT-0116) on the 186
+# overflows left at its upper channel's mouths, which the detailed router
+# takes.
 rename global_route stock_global_route
 proc global_route {args} {
   if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
