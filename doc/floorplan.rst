@@ -81,7 +81,7 @@ R0 has its pins facing south and one in MX facing north. No other
 orientation is used. A facing pair is an MX macro below an R0 macro, with
 their pins on either side of a shared channel.
 
-The precinct column starts 1,000 um east of the core's west edge. It holds
+The precinct column starts 850 um east of the core's west edge. It holds
 the eight precinct macros as four facing pairs, half A the upper macro of
 each pair and half B the lower. Each pair shares a 70 um channel that holds
 only the capture flops and write muxes of its two banks. Pairs sit back to
@@ -100,9 +100,9 @@ sits in the south-west corner in MX, with its pins facing north towards the
 unpacker. ``vdec_regs`` settles in the north-west under the ``s_axil_*``
 pins.
 
-The east zone is 1,374 um wide. The partition is placed in R0 in the
+The east zone is 1,524 um wide. The partition is placed in R0 in the
 south-east corner of the core, flush with its east and south edges, so
-that its west pins face the column across a strip of about 160 um. The
+that its west pins face the column across a strip of about 310 um. The
 strip holds the precinct buffer's client queues and arbiters, between the
 partition's client pins and the east mouths of the bank channels. The
 654 um left above the partition form the north-east corner, where
@@ -115,7 +115,11 @@ the north end of the partition, and the placer put the queues and the
 arbiters there, up to 1,400 um from the banks they serve. The top's worst
 slack before repair went from -3.60 to -2.73 ns when the partition moved
 to the corner, and setup repair then closed to -0.06 ns (see the top
-placement run record).
+placement run record). The column then moved 150 um west, because the
+strip must carry up to 800 nets along the column's height (the writers'
+data and the read returns of all four channels), and the first global
+route at a 160 um strip overflowed over the bank macros (see the top
+routing run record).
 
 Every macro has a 10 um keep-out (``MACRO_PLACE_HALO``) in which no row is
 left, so the macro pins stay reachable and no cell sits under the macro's
