@@ -94,11 +94,16 @@ proc pin_instance {pin_name} {
   return [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
 }
 
+# Arrival of the macros' own clock only. A net of another clock's tree must
+# never become a tap: the top's first per-channel run hung a bank on
+# axil_clk's tree.
+set ::macro_clock_name [expr {[info exists ::env(MACRO_CLOCK_NAME)] ? $::env(MACRO_CLOCK_NAME) : "clk"}]
+
 proc clock_arrival_at {pin_name corner} {
   set pin [get_pins $pin_name]
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  foreach {clock corners} $found {
-    if {[dict exists $corners $corner]} { return [dict get $corners $corner] }
+  if {[dict exists $found $::macro_clock_name $corner]} {
+    return [dict get $found $::macro_clock_name $corner]
   }
   return ""
 }
@@ -120,7 +125,7 @@ if {![llength $tree_nets]} {
   utl::error FLW 734 "No clock tree net with room for the macro branch"
 }
 
-lassign [::clock_arrival::measure [lindex [all_clocks] 0]] clock_name register_pins means
+lassign [::clock_arrival::measure $::macro_clock_name] clock_name register_pins means
 set target [expr {[dict get $means $corner] - $lead}]
 
 # A caller may keep the taps near the pins, so that the branch delay measured
