@@ -167,8 +167,7 @@ Partition outline and macros
 ----------------------------
 
 The four row-store macros form two facing pairs stacked 96 um from the
-east core edge, with the same 70 um channels and a 1.26 um gap between
-the pairs. A word of the row store is spread over macros ``2 * (w & 1)``
+east core edge, with 100 um channels and a 1.26 um gap between the pairs. A word of the row store is spread over macros ``2 * (w & 1)``
 and ``2 * (w & 1) + 1``, so macros 0 and 2 hold bits 31:0 of the even and
 odd words and macros 1 and 3 bits 63:32. The lower channel takes macros 0
 and 2 and the upper channel 1 and 3, so the read mux and the write data of
@@ -181,7 +180,10 @@ there and over the stack (see the partition routing run record).
 
 The stack starts three rows (11.34 um) above the core's lower edge,
 so that the bottom Metal1 rail does not run into the lower macro. The
-stack is ``4 x 219.77 + 2 x 70 + 1.26 = 1,020.3 um`` high. The lifting
+stack is ``4 x 219.77 + 2 x 100 + 1.26 = 1,080.3 um`` high. The channels
+were 70 um wide at first, like the top's, and global routing left 186
+overflows at the two mouths of the upper channel, which made every
+incremental route after repair run for over 20 minutes. The lifting
 lanes sit west of it, next to the buffer client pins, and a band of 383 um
 north of the stack holds the control, BIST and queue logic beside the north
 pins.
@@ -204,8 +206,8 @@ item             size (um)                derivation
 ================ ======================== =========================================
 die              1,213.92 x 1,451.52      core plus margins
 core             1,193.76 x 1,425.06      x 10.08 to 1,203.84, y 11.34 to 1,436.40
-macro stack      685.49 x 1,020.34        96 um from the east core edge, y from 22.68
-corridor         96 x 1,020               east of the stack, no cells
+macro stack      685.49 x 1,080.34        96 um from the east core edge, y from 22.68
+corridor         96 x 1,080               east of the stack, no cells
 lane strip       402 x 1,040              core west edge to the macros' keep-out
 north band       1,098 x 383              above the stack's keep-out
 free core        about 916,300 um2        strip, band and the two channels

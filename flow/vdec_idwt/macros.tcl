@@ -1,5 +1,5 @@
 # Row-store macro placement
-set channel 70.0
+set channel 100.0
 set back_gap 1.26
 set site_width 0.48
 set corridor 96.0
