@@ -70,6 +70,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Timing is met after the tree, and the incremental route after the repair
 # at global route ran for over 25 minutes on the channel mouths' overflow
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antennas are repaired after detailed routing only. The repair at global
+# route ran its incremental routes for over 15 minutes around the channel
+# mouths without ending.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Clock tree and repair
 # The row store's clock pins leave the clock net before the tree and hang on
