@@ -30,42 +30,47 @@ legalizes with the top's own reach (``VDEC_DPL_ARGS``).
 Run of record
 -------------
 
-The hooks' lines (slow corner)::
+The run of record is on the placement with the column 150 um further west
+(commit 1d20357 and later, see the top routing run record), after one more
+fix: a bank branch had been hung on a net of ``axil_clk``'s tree, so the
+hook now taps only the macros' own clock. The hooks' lines (slow corner)::
 
-    Macro clock branch on delaynet_20_clk, head sg13g2_buf_16: macros at 3.092 to 3.203 ns, registers' mean 3.859 ns, target 3.159 ns (slow)
-    Macro clock branch on net7077, head sg13g2_buf_16: macros at 2.149 to 2.149 ns, registers' mean 3.859 ns, target 1.239 ns (slow)
-    Macro clock branch on clknet_4_8_0_clk_regs, head sg13g2_buf_16: macros at 3.169 to 3.169 ns, registers' mean 3.866 ns, target 2.666 ns (slow)
-    Macro clock branch on clknet_1_0_2_clk_regs, head sg13g2_buf_2: macros at 1.854 to 1.854 ns, registers' mean 3.867 ns, target 2.667 ns (slow)
-    Macro clock branch on clknet_4_10_1_clk_regs, head sg13g2_buf_16: macros at 3.285 to 3.285 ns, registers' mean 3.868 ns, target 2.668 ns (slow)
-    Macro clock branch on clknet_5_5_1_clk_regs, head sg13g2_buf_16: macros at 3.552 to 3.552 ns, registers' mean 3.869 ns, target 2.669 ns (slow)
-    axil_clk: 3 delay cells, registers 0.013 ns behind clk's mean (slow)
+    Macro clock branch on delaynet_19_clk, head sg13g2_buf_16: macros at 3.052 to 3.162 ns, registers' mean 3.789 ns, target 3.089 ns (slow)
+    Macro clock branch on net7039, head sg13g2_buf_16: macros at 2.159 to 2.159 ns, registers' mean 3.790 ns, target 1.170 ns (slow)
+    Macro clock branch on clknet_7_61_0_clk_regs, head sg13g2_buf_16: macros at 3.775 to 3.775 ns, registers' mean 3.796 ns, target 2.596 ns (slow)
+    Macro clock branch on clknet_2_1_0_clk_regs, head sg13g2_buf_2: macros at 2.331 to 2.331 ns, registers' mean 3.796 ns, target 2.596 ns (slow)
+    Macro clock branch on clknet_8_189_0_clk_regs, head sg13g2_buf_16: macros at 3.927 to 3.927 ns, registers' mean 3.797 ns, target 2.597 ns (slow)
+    Macro clock branch on clknet_7_88_0_clk_regs, head sg13g2_buf_16: macros at 3.777 to 3.777 ns, registers' mean 3.797 ns, target 2.597 ns (slow)
+    axil_clk: 3 delay cells, registers 0.231 ns behind clk's mean (slow)
 
-The first line is the west zone (FIFO pair and count store, 0.66 to 0.77 ns
-ahead), the second the partition, the next four the bank channels. The
-channels lead by 0.70, 2.01, 0.58 and 0.32 ns. No tap near the pins gave
-the 1.2 ns asked for, since the tree's levels near a channel lie a buffer
-delay or more apart, and hold repair makes up the rest.
+The first line is the west zone (FIFO pair and count store, 0.63 to 0.74 ns
+ahead), the second the partition, the next four the bank channels. Only
+one channel got an early edge (1.47 ns ahead). The other three tapped
+leaf-level nets, because within 400 um of a channel the tree has no net
+earlier than about 3.7 ns, and one of them is even 0.13 ns late. Hold
+repair made up the difference at the bank pins. This is the weakest part
+of the tree: a branch for each channel needs its own repeated trunk from an
+early tap, which the hook does not build yet.
 
-The partition's pin sees the edge at 2.149 ns against the 1.239 ns asked
-for, so its registers lag the top's by about 0.9 ns. The branch is one
+The partition's pin sees the edge at 2.159 ns against the 1.170 ns asked
+for, so its registers lag the top's by about 1.0 ns. The branch is one
 head buffer and one long trunk from a tap near the root, and no tap with
-room for a load gave an earlier edge. The partition's port budgets leave
-room for it: its outputs gain and its inputs lose 0.9 ns against the
-budgets, and setup repair met every port path.
+room for a load gave an earlier edge. Setup repair met every port path of
+the partition at the top with this lag.
 
 ================================ ================= ================= =================
 figure after the tree's repair   one column branch one column branch per-channel
-                                 (0.7 ns)          (1.2 ns)          branches
+                                 (0.7 ns)          (1.2 ns)          branches, column
+                                                                     150 um west
 ================================ ================= ================= =================
-worst setup slack (ns)           -0.271            -0.270            -0.276
-failing endpoints                1                 3                 1
-hold buffers                     3,225             4,684             1,758
+worst setup slack (ns)           -0.271            -0.270            -0.057
+failing endpoints                1                 3                 14
+hold buffers                     3,225             4,684             3,202
 detailed placement               failed (12)       failed (44)       passed
 ================================ ================= ================= =================
 
-The one failing endpoint is the partition's ``scan_en`` input, which the
-flow SDC times as a static input at 0 ns and both sign-off modes hold
-constant. AXI clock balancing put three ``sg13g2_dlygate4sd3_1`` at the
-``axil_clk`` port, which brought the AXI registers from 2.7 ns ahead of the
-core registers (the earlier tree, -2.26 ns of hold on the acknowledge
-synchronizers) to 0.013 ns behind them.
+The failing endpoints are the bank read-capture flops (``rdata``) of the
+late channels, whose macros now launch late. The AXI clock balancing put
+three ``sg13g2_dlygate4sd3_1`` at the ``axil_clk`` port, which brought the
+AXI registers from 2.7 ns ahead of the core registers (the earlier tree,
+-2.26 ns of hold on the acknowledge synchronizers) to 0.23 ns behind them.
