@@ -40,5 +40,12 @@ open.
 
 The first full pass therefore routes the top dirty: ten global rounds, no
 repair or antenna repair at global route, and the detailed router stopped
-after its sixth iteration, so that every later stage and the sign-off run
-execute once and list their misses.
+after its first iteration, so that every later stage and the sign-off run
+execute once and list their misses. After the ten rounds the router
+reported::
+
+    Total          3266815       1154925           35.35%            25 / 20 / 68683
+
+The partition's detailed router took 10 minutes for its first iteration at
+8 threads on 36 overflows, so more iterations on the top's 68,683 could not
+finish in this session.

@@ -78,12 +78,12 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(VDEC_ROOT)/flow/vdec_top/pre_repair.
 # Routing resources around the SRAMs and the partition, as in the partition.
 # The column still overflows by about 19,000 each way after five rounds, so
 # this first pass routes dirty: ten rounds, no repair or antenna repair at
-# global route, and the detailed router stopped after its sixth iteration.
+# global route, and the detailed router stopped after its first iteration.
 export PRE_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/scripts/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export DETAILED_ROUTE_END_ITERATION = 6
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Clock tree and repair
