@@ -119,3 +119,66 @@ diagnosis and the fix.
      - -
      - 4,118,558 with macros
      - ``2026-12-20_final_placement``
+   * - top, 04cfa19 (registered bank requests), partition beside the column
+     - 3_5 detailed placement
+     - -3.60
+     - -1,863
+     - -0.64
+     - -
+     - -
+     - -
+     - ``2026-12-20_top_placement_closed``
+   * - top, 978f959 (partition in the corner), new partition view
+     - 3_6 setup repair
+     - -0.05
+     - -0.52
+     - -0.64 (left to the tree)
+     - -
+     - -
+     - 1,211,843
+     - ``2026-12-20_top_placement_closed``
+   * - idwt, 978f959 flow (macros paired by word half)
+     - global route, 30 rounds
+     - -
+     - -
+     - -
+     - 8,561
+     - -
+     - -
+     - ``2026-12-20_idwt_routing_floorplan``
+   * - idwt, corridor east of the stack
+     - global route, 30 rounds
+     - -
+     - -
+     - -
+     - 22
+     - -
+     - -
+     - ``2026-12-20_idwt_routing_floorplan``
+   * - idwt, 9d9dc80 (readers 9 deep), corridor
+     - 3_6 setup and hold repair
+     - -0.02
+     - -0.11
+     - -0.01
+     - -
+     - -
+     - 631,901
+     - ``2026-12-20_idwt_routing_floorplan``
+   * - top, column 150 um west, per-channel bank branches
+     - clock tree with repair
+     - -0.057
+     - -0.4
+     - +0.03 (3,202 buffers)
+     - -
+     - -
+     - -
+     - ``2026-12-20_top_tree``
+   * - top, same
+     - global route, 10 rounds
+     - -
+     - -
+     - -
+     - 68,683
+     - -
+     - -
+     - ``2026-12-20_top_routing``
