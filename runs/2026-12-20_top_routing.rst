@@ -49,3 +49,15 @@ reported::
 The partition's detailed router took 10 minutes for its first iteration at
 8 threads on 36 overflows, so more iterations on the top's 68,683 could not
 finish in this session.
+
+The congestion picture of the column, ``doc/vdec_top_congestion.png``, is
+drawn by ``flow/scripts/congestion_png.py`` from the router's report after
+the ten rounds, with the macros in grey (from ``flow/scripts/macro_boxes.tcl``
+on ``5_1_grt.odb``). The report stops at 20,000 entries, so the picture
+shows 36,826 of the 68,683 overflows::
+
+    congestion_png: 20000 entries, total overflow 36826, peak 43 in a 10 um bin
+
+The overflow lies over the middle four bank macros, at the channel mouths,
+over the FIFO pair in the west zone and over the north-west corner of the
+partition, where its client pins are.
