@@ -105,6 +105,17 @@ load_ff = 20
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Ports that the partition's own logic leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["vl_wl_wmask", "vl_wh_wmask"]
+reason = "the vertical step always writes whole 64-bit words, so its lane masks are tied high"
+
+[[allow]]
+what = "unread_input"
+names = ["pic_width[0]", "pic_width[1]", "pic_width[2]", "pic_width[3]", "pic_width[4]", "pic_width[5]", "scan_mode"]
+reason = "the transform counts the width in 64-sample blocks, and the partition has no reset synchronizer for scan_mode to bypass"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
