@@ -106,6 +106,14 @@ load_ff = 20
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # Ports that the partition's own logic leaves constant or unread
+# SRAMs of the top, needed only because the partition is checked inside the
+# top's testbench
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[allow]]
 what = "constant_output"
 names = ["vl_wl_wmask", "vl_wh_wmask"]
