@@ -342,17 +342,25 @@ registers' mean arrival, measured at the slow corner, and then picks the
 head buffer's size to trim the rest. On the first full run the registers'
 mean arrival was 2.155 ns and the macros saw the edge at 1.436 to 1.497 ns.
 
-The top uses the same hooks for its eleven SRAMs (28 clock pins), with
-``MACRO_CLOCK_LEAD`` at 0.7 ns. Its ``flow/vdec_top/pre_cts.tcl`` puts the
-partition's clock pin back on the clock net, because the partition's view
-already counts its own insertion delay into every arc. One branch could
-only bring the macros to between 0.61 ns ahead of the registers' mean
-arrival (3.90 ns at the slow corner) and 0.20 ns behind it, since the FIFO
-pair and the count store lie in the west zone, far from the column. So
-``flow/vdec_top/sram_clock_branches.tcl`` runs the attach hook once for the
-west zone and once for the column, and renames each branch's cells in
-between. The macros then see the edge 0.43 to 0.52 ns (west zone) and 0.47
-to 0.90 ns (column) ahead of the registers.
+The top uses the same hooks for its eleven SRAMs and the partition's clock
+pin (29 pins), one branch for each zone (``flow/vdec_top/sram_clock_branches.tcl``).
+The west zone's FIFO pair and count store lead by ``MACRO_CLOCK_LEAD``
+(0.7 ns). Each bank channel of the column gets a branch of its own, tapped
+within 400 um of its pins and aimed at ``COLUMN_CLOCK_LEAD`` (1.2 ns),
+since the banks take their inputs from the request flops beside their
+pins and their setup time is negative. The partition's pin is aimed at
+``PARTITION_CLOCK_LEAD`` (2.62 ns, its own tree's insertion delay to its
+registers), so that its registers see the edge with the top's. The hook
+taps only nets of the macros' own clock. The taps near the channels all
+lie late in the tree, so in the run of record only one channel led by the
+full amount and hold repair made up the rest, and the partition's
+registers lag the top's by about 1.0 ns (see the top tree run record).
+
+``axil_clk`` has a tree of its own, much shallower than ``clk``'s, and
+the two are timed as one clock. ``flow/vdec_top/axil_balance.tcl`` puts
+delay cells at the ``axil_clk`` port until the AXI registers' mean arrival
+meets the core registers' at the slow corner (three
+``sg13g2_dlygate4sd3_1``).
 
 The tree builder is bound by the cells' fanout limit of 8, so it runs with
 ``CTS_CLUSTER_SIZE = 8`` and ``CTS_BUF_DISTANCE = 100``. Left to itself it
