@@ -85,6 +85,8 @@ macros       fail     the partition's obstructions changed between its
                       final view
 routing      fail     76,138 of 76,160 signal nets open (no detailed
                       routing)
+lvs          fail     the same opens, and the partition inside is not
+                      signed off at its own level
 parasitics,  error    extraction finds no routed net
 slack,
 clocks,
