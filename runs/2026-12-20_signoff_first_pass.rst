@@ -120,3 +120,26 @@ chains 0 to 3 were shifted through the partition's own chains. Each check's
 databases when the checks were written. ``make signoff``, which runs all of
 the above from a clean checkout, has not been run whole: the steps above
 ran one by one in the work folder.
+
+
+Worst paths of the partition
+----------------------------
+
+From the run's timing reports (``timing/func/CORNER/setup.rpt`` and
+``hold.rpt``). The worst setup path at the slow corner runs from the
+vertical step's ``high`` register through the even lift into a write FIFO
+entry, where the unrepaired lift outputs drive 0.3 pF::
+
+    setup/func/slow_1p08V_125C: -4.2609 ns, u_vlift/high[29]$_DFF_PN0_/Q to u_vlift/u_write_low/g_entry[1].value[21]$_DFF_PN0_/D
+
+The worst hold path at the fast corner is a scan connection straight from
+one flop's ``Q`` to the next one's ``SCD`` across two gated branches of
+the tree, where the capture branch arrives later::
+
+    hold/func/fast_1p32V_m40C: -0.13157 ns, u_hlift/high_window[4]$_DFF_PN0_/Q to u_hlift/stage1_high[33]$_DFF_PN0_/SCD
+       1.0052 ^ u_hlift/high_window[4]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)   (behind the window clock gate)
+       1.1431 v u_hlift/stage1_high[33]$_DFF_PN0_/SCD                      data arrival
+
+Hold repair at the tree met these paths on placement parasitics; the
+misses appeared with the extracted clock wiring of the gated nets, and the
+same post-route repair stage is to fix them.
