@@ -69,15 +69,10 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLO
 global_route -start_incremental -allow_congestion
 
 repair_design_helper
-# Setup in the level's passes, as after the tree (flow/scripts/post_cts.tcl)
+# Setup in the level's passes, as after the tree (flow/scripts/setup_passes.tcl)
 set passes [expr {[info exists ::env(VDEC_SETUP_PASSES)] ? $::env(VDEC_SETUP_PASSES) : "sizing buffering sizing"}]
-foreach pass $passes {
-  if {$pass eq "sizing"} {
-    repair_timing_helper -setup -skip_buffering
-  } else {
-    repair_timing_helper -setup
-  }
-}
+source [file join [file dirname [info script]] setup_passes.tcl]
+::vdec_setup_passes $passes {}
 repair_timing_helper -hold
 
 # Legalize the new and resized cells only

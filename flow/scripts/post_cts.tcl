@@ -13,15 +13,8 @@ estimate_parasitics -placement
 # sizing pass made 10 iterations a minute over 1,379 endpoints, runs
 # buffering, then sizing.
 set passes [expr {[info exists ::env(VDEC_SETUP_PASSES)] ? $::env(VDEC_SETUP_PASSES) : "sizing buffering sizing"}]
-foreach pass $passes {
-  if {$pass eq "sizing"} {
-    repair_timing_helper -setup -skip_buffering
-  } elseif {$pass eq "buffering"} {
-    repair_timing_helper -setup
-  } else {
-    utl::error FLW 760 "Unknown setup pass $pass in VDEC_SETUP_PASSES"
-  }
-}
+source [file join [file dirname [info script]] setup_passes.tcl]
+::vdec_setup_passes $passes -placement
 repair_timing_helper -hold
 
 # The level's own reach for legalization, since hold buffers at the bank pins

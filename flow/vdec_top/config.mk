@@ -62,6 +62,12 @@ export MAX_ROUTING_LAYER = TopMetal1
 # The bank channel fences hold their wrappers at about 59% of their rows
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
+# Placement for wire length alone. The routability mode inflated the cells by
+# 95% (122% when judged by the global router) and spread them over the whole
+# free area. Without it the global route probe ended with 649 overflows
+# after ten rounds and the placed estimate at -4.78 ns (TNS -1,727), against
+# -6.26 ns (TNS -7,184) with the inflation (top placement timing run record).
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(VDEC_ROOT)/flow/scripts/scan_stitch.tcl
 # Buffers inside a channel fence join it before each legalization
 export PRE_DETAIL_PLACE_TCL = $(VDEC_ROOT)/flow/scripts/fences.tcl
@@ -113,8 +119,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.03
-# Setup passes after the tree (flow/scripts/post_cts.tcl)
-export VDEC_SETUP_PASSES = buffering sizing
+# Setup passes after the tree (flow/scripts/setup_passes.tcl). The buffering
+# pass left 34 sg13g2_buf_1 rebuffer cells in chains, 15 of them in a row on
+# the worst path; without them the estimate went from -2.05 to -1.82 ns
+# (probe on the tree of the fenced floorplan, top placement timing run
+# record), so they are taken back before the sizing pass.
+export VDEC_SETUP_PASSES = buffering unchain sizing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Reports. The stock metrics took 2.5 minutes a stage, mostly in power
