@@ -136,6 +136,18 @@ set removed 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
+# The router read the kept wires of the untouched nets as well as every
+# net's new guides: on the partition its first pass after an ECO of 2,832
+# rerouted nets ended with 515,609 violations, most of them shorts. So by
+# default every signal net loses its wires and the whole level is routed
+# again on the incremental global route (VDEC_ECO_REROUTE = changed keeps the
+# untouched ones).
+if {![info exists ::env(VDEC_ECO_REROUTE)] || $::env(VDEC_ECO_REROUTE) ne "changed"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set dirty [$net getName] $net
+  }
+}
 set destroyed 0
 dict for {name net} $dirty {
   set wire [$net getWire]
