@@ -130,5 +130,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL only declares the ports"
 
+# The partition's own testbench, on its ports, beside the top-level one
+[[extra_bench]]
+top = "vdec_idwt_tb"
+files = ["tb/idwt/vdec_idwt_tb.sv"]
+plusargs = ["+test=basic +seed=1", "+test=saturate +seed=2", "+test=stall +seed=3", "+test=abort +seed=4"]
+
 [power]
 workload = "test=workload"
