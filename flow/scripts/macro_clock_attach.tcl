@@ -160,6 +160,55 @@ proc macro_arrival {corner} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# Trunk repeaters
+# A branch whose tap lies far from its pins gets sg13g2_buf_16 repeaters
+# about trunk_span um apart on the straight line to the leaves. The top's
+# partition branch ran 3.9 mm from a tap near the clock port to the
+# partition's pin behind one buffer, which alone took 2.0 ns.
+set ::trunk_span 400.0
+set ::macro_clock_centre [list [expr {$sum_x / $leaf_index}] [expr {$sum_y / $leaf_index}]]
+
+proc place_trunk {head} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set trunk [$block findNet macro_clock_trunk]
+  foreach inst [$block getInsts] {
+    if {[string match macro_clock_repeater_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  foreach net [$block getNets] {
+    if {[string match macro_clock_feed_* [$net getName]]} { odb::dbNet_destroy $net }
+  }
+  set output [$head findITerm X]
+  if {[$output getNet] ne "NULL"} { $output disconnect }
+
+  lassign [$head getLocation] head_x head_y
+  lassign $::macro_clock_centre centre_x centre_y
+  set length [expr {abs($centre_x - $head_x) + abs($centre_y - $head_y)}]
+  set count [expr {int($length / [ord::microns_to_dbu $::trunk_span])}]
+  set feed_net $trunk
+  if {$count > 0} {
+    set feed_net [odb::dbNet_create $block macro_clock_feed_0]
+    $feed_net setSigType CLOCK
+  }
+  $output connect $feed_net
+  for {set index 0} {$index < $count} {incr index} {
+    set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] macro_clock_repeater_$index]
+    [$repeater findITerm A] connect $feed_net
+    if {$index == $count - 1} {
+      set feed_net $trunk
+    } else {
+      set feed_net [odb::dbNet_create $block macro_clock_feed_[expr {$index + 1}]]
+      $feed_net setSigType CLOCK
+    }
+    [$repeater findITerm X] connect $feed_net
+    set fraction [expr {double($index + 1) / ($count + 1)}]
+    $repeater setLocation [expr {int($head_x + $fraction * ($centre_x - $head_x))}] \
+      [expr {int($head_y + $fraction * ($centre_y - $head_y))}]
+    $repeater setPlacementStatus PLACED
+  }
+  global_connect
+}
+
 proc hang_branch {head net driver_pin} {
   set input [$head findITerm A]
   if {[$input getNet] ne "NULL"} { $input disconnect }
@@ -167,6 +216,7 @@ proc hang_branch {head net driver_pin} {
   set driver [pin_instance $driver_pin]
   lassign [$driver getLocation] x y
   $head setLocation $x $y
+  place_trunk $head
   estimate_parasitics -placement
 }
 

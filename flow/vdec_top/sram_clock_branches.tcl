@@ -36,13 +36,13 @@ dict for {zone pins} $zones {
   source [file join [file dirname [info script]] .. scripts macro_clock_attach.tcl]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^macro_clock_(head|leaf_[0-9]+)$} $name -> part]} {
+    if {[regexp {^macro_clock_(head|leaf_[0-9]+|repeater_[0-9]+)$} $name -> part]} {
       $inst rename "macro_clock_${zone}_$part"
     }
   }
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[regexp {^macro_clock_(trunk|[0-9]+)$} $name -> part]} {
+    if {[regexp {^macro_clock_(trunk|feed_[0-9]+|[0-9]+)$} $name -> part]} {
       $net rename "macro_clock_${zone}_$part"
     }
   }
