@@ -160,17 +160,19 @@ puts "eco edits: [llength $changed] cells new or resized, $removed removed, wire
 
 global_route -end_incremental -allow_congestion
 
+# Antennas are repaired on the global route only. A repair after the
+# detailed route reroutes globally, and on the partition the router then
+# refused the new guides as congested (DRT-0352), which lost the whole ECO.
+# What is left after the detailed route is reported, not repaired.
+repair_antennas -iterations 5
+check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
+
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$drt_args
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  detailed_route {*}$drt_args
-  incr round
-}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_drt.odb
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
