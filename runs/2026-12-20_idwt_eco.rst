@@ -1,0 +1,86 @@
+Partition ECO on the routed database
+====================================
+
+The partition's second route (6d33d5b) finished at -1.117 ns of setup and
+-0.169 ns of hold after extraction, with 318 slew violations. The ECO stage
+(``make idwt-final``, ``flow/scripts/eco.tcl``) repairs that database and
+routes it again. Its repair gave, on the extracted parasitics::
+
+    eco before: setup -1.117 ns (TNS -50.98), hold -0.169 ns, slew violations 318, capacitance violations 1
+    repair_design      96 nets repaired, 42 buffers, 49 cells resized
+    sizing pass        -0.526 ns, 42 endpoints
+    buffering pass     -0.517 ns (RSZ-0075 on every net it tried)
+    sizing pass        -0.501 ns, 41 endpoints
+    hold               354 hold buffers, 467 endpoints at the start
+
+The buffering pass cannot build a buffered net on extracted parasitics, so
+it adds nothing. That is open.
+
+Three routes of the same repair
+-------------------------------
+
+The first run kept the wires of every net that the repair had not touched
+and destroyed those of the 2,832 others (new or resized cells, changed pin
+sets, nets to ports and SRAM pins). Track assignment then took every net's
+guide, and the router's first pass ended with::
+
+    [INFO DRT-0199]   Number of violations = 515609.
+    Short      21397      5 257425     18  56355     19  39162
+
+The run was stopped. The kept wires and the new routes of the same nets lay
+on top of each other. The ECO now destroys every signal wire by default
+and routes the whole partition again on the incremental global route
+(commit 51000b8, ``VDEC_ECO_REROUTE = changed`` keeps the old
+behaviour).
+
+The second run routed cleanly in six passes (19,617, 7,829, 7,647, 290, 28
+and 0 violations, about 35 minutes at 6 threads). It then found 65 nets
+over the antenna ratio. The repair after the detailed route rerouted them
+globally, and the next detailed route stopped at once::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+The ECO writes its database only at the end, so that run was lost too.
+Antennas are now repaired on the global route before the detailed route,
+as in the routing stage (commit b88dca2), and the routed database is saved as
+``5_4_eco_drt.odb`` before the fillers. Whatever the check finds after the
+detailed route is reported in ``reports/eco_antennas.log`` and not
+repaired.
+
+The clock trees
+---------------
+
+Sign-off measures clock slew at the typical corner. With the typical views
+and the second route's SPEF, 104 clock pins are over 150 ps, the worst at
+403 ps, and the registers' mean arrival is 1.912 ns. The worst pins are the
+vertical write store's entry registers, at up to 2.426 ns, which also set
+the port skew. Each entry is a gated clock with 64 loads spread over the
+lanes, and the tree builder gave it an H-tree of seven levels whose last
+buffers drive four to ten registers up to 650 um apart::
+
+    clknet_4_9_0_u_vlift/u_write_store/g_entry[0].entry_clk  sinks 4 span 305 x 355 um
+    clknet_4_14_0_u_vlift/u_write_store/g_entry[0].entry_clk sinks 10 span 58 x 340 um
+
+The sink clustering (eight sinks, 50 um) did not apply to these nets
+(``Leaf buffers 0`` in the tree log). We tried, in a scratch session on the
+second route with placement parasitics at the typical corner, to split
+every leaf whose loads span more than 150 um into groups, each driven by a
+copy of the leaf buffer on the same input net:
+
+===============================  ========  =====================
+placement estimate, typical      as built  leaves split (315
+                                           buffer copies)
+===============================  ========  =====================
+clock pins over 150 ps           37        8
+worst clock slew                 296 ps    189 ps
+registers' mean arrival          1.845 ns  1.905 ns
+latest arrival                   2.086 ns  2.269 ns
+===============================  ========  =====================
+
+The slew fell, but the extra loads on the parent nets made the latest
+registers later, and the spread that port skew measures grew from 0.24 to
+0.36 ns. The split was not adopted. The partition's tree must be built
+again with its gated branches clustered, which is open.
+
+Not run: the third ECO (antennas on the global route) had not ended when
+this record was written; its figures go into the sign-off record.
