@@ -66,7 +66,10 @@ foreach net [$block getNets] {
 
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} { source $::env(FASTROUTE_TCL) }
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
-global_route -start_incremental -allow_congestion
+set reroute_all [expr {![info exists ::env(VDEC_ECO_REROUTE)] || $::env(VDEC_ECO_REROUTE) ne "changed"}]
+if {!$reroute_all} {
+  global_route -start_incremental -allow_congestion
+}
 
 repair_design_helper
 # Setup in the level's passes, as after the tree (flow/scripts/setup_passes.tcl)
@@ -138,11 +141,13 @@ foreach name [dict keys $before] {
 }
 # The router read the kept wires of the untouched nets as well as every
 # net's new guides: on the partition its first pass after an ECO of 2,832
-# rerouted nets ended with 515,609 violations, most of them shorts. So by
-# default every signal net loses its wires and the whole level is routed
-# again on the incremental global route (VDEC_ECO_REROUTE = changed keeps the
-# untouched ones).
-if {![info exists ::env(VDEC_ECO_REROUTE)] || $::env(VDEC_ECO_REROUTE) ne "changed"} {
+# rerouted nets ended with 515,609 violations, most of them shorts. The
+# incremental global route of the whole level was congested as well, and
+# antenna repair on it stopped with GRT-0232. So by default every signal net
+# loses its wires and the level is routed again from a new global route
+# (VDEC_ECO_REROUTE = changed keeps the untouched nets and routes the rest
+# incrementally).
+if {$reroute_all} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     dict set dirty [$net getName] $net
@@ -158,13 +163,20 @@ dict for {name net} $dirty {
 }
 puts "eco edits: [llength $changed] cells new or resized, $removed removed, wires of $destroyed nets destroyed"
 
-global_route -end_incremental -allow_congestion
+if {$reroute_all} {
+  set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) : "-allow_congestion"}]
+  global_route {*}$grt_args
+} else {
+  global_route -end_incremental -allow_congestion
+}
 
 # Antennas are repaired on the global route only. A repair after the
 # detailed route reroutes globally, and on the partition the router then
 # refused the new guides as congested (DRT-0352), which lost the whole ECO.
 # What is left after the detailed route is reported, not repaired.
-repair_antennas -iterations 5
+if {[catch {repair_antennas -iterations 5} message]} {
+  utl::warn FLW 781 "ECO antenna repair on the global route stopped: $message"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
 
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
