@@ -236,3 +236,39 @@ diagnosis and the fix.
      - -
      - -
      - ``2026-12-20_top_column_channels``
+   * - top, 0b17481 (placed for wire length)
+     - global route probe, tenth round, no tree
+     - -4.78
+     - -1,727
+     - -
+     - 649
+     - -
+     - -
+     - ``2026-12-20_top_placement_timing``
+   * - top, 0b17481
+     - tree, then global route, tenth round (3,872 hold buffers)
+     - -1.009
+     - -39.9
+     - -0.117
+     - 1,435
+     - -
+     - -
+     - ``2026-12-20_top_compact_tree``
+   * - top, 8042d85 (repeaters on the partition's clock branch)
+     - tree (2,679 hold buffers)
+     - -0.452
+     - -2.8
+     - met
+     - -
+     - -
+     - -
+     - ``2026-12-20_top_compact_tree``
+   * - idwt, 51000b8 (ECO, every net rerouted)
+     - ECO detailed route clean in six passes, then DRT-0352 after antenna repair
+     - -0.501
+     - -6.7
+     - met
+     - -
+     - 0
+     - -
+     - ``2026-12-20_idwt_eco``
