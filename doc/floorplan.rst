@@ -374,9 +374,18 @@ pins and their setup time is negative. The partition's pin is aimed at
 ``PARTITION_CLOCK_LEAD`` (2.62 ns, its own tree's insertion delay to its
 registers), so that its registers see the edge with the top's. The hook
 taps only nets of the macros' own clock. The taps near the channels all
-lie late in the tree, so in the run of record only one channel led by the
-full amount and hold repair made up the rest, and the partition's
-registers lag the top's by about 1.0 ns (see the top tree run record).
+lie late in the tree, so only one channel leads by the full amount and
+hold repair makes up the rest.
+
+The partition's pin lies on its north edge, 3.9 mm from the clock port on
+the west edge. A branch whose tap lies more than 400 um from its pins gets
+``sg13g2_buf_16`` repeaters about 400 um apart. On the compact placement
+the pin then sees the edge at 2.06 ns instead of 2.59 ns, but the target
+of 0.62 ns is out of reach, and the partition's registers switch about
+1.4 ns after the top's. That costs the setup of the partition's outputs
+and adds hold buffers at its inputs (top compact tree run record). A clock
+port on the east edge, just north of the partition, is the candidate fix.
+It moves a port of the interface plan and is not made yet.
 
 ``axil_clk`` has a tree of its own, much shallower than ``clk``'s, and
 the two are timed as one clock. ``flow/vdec_top/axil_balance.tcl`` puts
