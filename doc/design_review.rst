@@ -421,3 +421,70 @@ that run; the others are open.
      - The floorplan document now describes the column, the fences and
        the FIFO pair as built.
      - None needed.
+
+Review of the east-edge clock port (proposed)
+---------------------------------------------
+
+The partition's clock pin lies 3.9 mm from the clock ports on the west
+edge, so its registers switch about 1.4 ns after the top's (top compact
+tree run record). The proposed fix moves ``clk`` to the east edge just
+north of the partition. The change was worked through against the
+statement of work and the design documents, without running the flow, and
+is not made yet. The estimate for the partition's pin is about 0.45 ns
+from the east port, within its target of 0.62 ns, and the top's own tree
+is not expected to get later. Every F row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The top was repaired with the partition 1.0 to 1.4 ns late. Taking
+       the lag away gives that much setup to the partition's outputs and
+       hold at its inputs, but takes it from setup into ``hl_*``, ``vl_*``
+       and ``pq_*``, from ``rst_n`` recovery into the partition, and from
+       hold of its outputs into the queue flops 50 to 310 um away.
+     - moderate
+     - Rebuild the top from placement with the new pin, and let repair see
+       the new balance.
+     - On the current tree, list paths into the partition with less than
+       1.0 ns of setup slack and paths out of it with less than 1.0 ns of
+       hold slack; after the rebuild, count hold buffers at its inputs and
+       outputs.
+   * - F2
+     - ``axil_clk`` is generated from the ``clk`` port, so timing assumes no
+       skew between the two ports. Left on the west edge, 3.2 mm away, the
+       chip must match two routes, and the crossings repaired near zero
+       hold slack fail with any skew of the wrong sign.
+     - moderate
+     - Place ``axil_clk`` beside ``clk``, state the allowed port skew and
+       the insertion delay in the interface document, and balance again
+       (``axil_balance.tcl``).
+     - Hold slack of the ``clk`` to ``axil_clk`` paths after the rebuild,
+       against the stated port skew.
+   * - F3
+     - Pins and the clock tree are frozen for the B stepping, which starts
+       from A's routed database. The west zone's SRAM branch then runs
+       about 4.1 mm across the column and must still meet the 0.8 ns
+       transition of B.
+     - moderate
+     - Make the move before A's database of record; check the west
+       branch's lead in the tree log.
+     - Transition of every clock net at the slow corner against 0.8 ns on
+       A's routed database.
+   * - F4
+     - A group at y = 1,500 to 1,520 um overlaps the pixel port group,
+       which starts 20 um above the partition (1,501.76 um), so the pin
+       placer may interleave the clocks with ``m_axis_tdata``. The pin
+       plan sends every unlisted pin west, and the floorplan check expects
+       the clocks on the left edge.
+     - minor
+     - Give the clocks their own group at about 1,495 to 1,505 um and
+       start ``m_axis_*`` 20 um higher. Keep ``rst_n`` and ``axil_rst_n``
+       on the west edge.
+     - Floorplan check and its spoilt copy after the pin change.
