@@ -111,13 +111,13 @@ the legalizer does not move clock or repair buffers out of the channel
 whose cells they drive. The fences need a placement density of 0.62 at
 the top, since the wrappers fill 59% of their rows.
 
-The west zone holds the two FIFO macros as a facing pair at mid-height
-across a 100 um channel, 40 um east of the west core edge, so that the
-channel has a mouth at each end. The ``cs_*``, clock and reset pins lie on
-the west edge within 300 um of mid-height, level with the channel's west
+The west zone holds the two FIFO macros as a facing pair in the south-west
+corner across a 100 um channel, 40 um east of the west core edge, so that
+the channel has a mouth at each end. The ``cs_*``, clock and reset pins lie
+on the west edge between y = 10 and 520 um, level with the channel's west
 mouth. The header parser, the unpacker and the dequantizer are placed
-freely east and south of them. The count store sits in the south-west
-corner in MX, with its pins facing north towards the unpacker.
+freely east and north of them. The count store sits in the north-west
+corner in R0, with its pins facing south towards the unpacker.
 ``vdec_regs`` settles in the north-west under the ``s_axil_*`` pins. The
 AXI-Lite pins lie west of the column and the BIST pins east of it, and the
 scan pins on the south edge between the column and the partition.
