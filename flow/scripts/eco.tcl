@@ -174,10 +174,12 @@ if {$reroute_all} {
 # detailed route reroutes globally, and on the partition the router then
 # refused the new guides as congested (DRT-0352), which lost the whole ECO.
 # What is left after the detailed route is reported, not repaired.
-if {[catch {repair_antennas -iterations 5} message]} {
-  utl::warn FLW 781 "ECO antenna repair on the global route stopped: $message"
+if {![info exists ::env(VDEC_ECO_ANTENNAS)] || $::env(VDEC_ECO_ANTENNAS)} {
+  if {[catch {repair_antennas -iterations 5} message]} {
+    utl::warn FLW 781 "ECO antenna repair on the global route stopped: $message"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
 
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {

@@ -94,3 +94,9 @@ export HOLD_SLACK_MARGIN = 0.03
 # Setup passes after the tree (flow/scripts/post_cts.tcl)
 export VDEC_SETUP_PASSES = sizing buffering sizing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ECO on the routed database (flow/scripts/eco.tcl). Its new global route
+# keeps about 80 overflows, and antenna repair on it rerouted 932 nets in an
+# incremental loop that had not ended after 45 minutes, so the ECO leaves
+# antennas to the check (partition ECO run record).
+export VDEC_ECO_ANTENNAS = 0
