@@ -82,5 +82,14 @@ registers later, and the spread that port skew measures grew from 0.24 to
 0.36 ns. The split was not adopted. The partition's tree must be built
 again with its gated branches clustered, which is open.
 
-Not run: the third ECO (antennas on the global route) had not ended when
-this record was written; its figures go into the sign-off record.
+The third run repaired antennas on the ECO's own incremental global route,
+which was congested, and stopped at once::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The fourth run routed the whole level from a new global route (77
+overflows after 30 rounds, commit 5bc64c1). Antenna repair on it found 131
+violations, inserted 75 jumpers and 154 diodes, and then rerouted 932 nets
+in an incremental loop that had made 27 rounds in 45 minutes when it was
+stopped. The partition's ECO now leaves antennas to the check
+(``VDEC_ECO_ANTENNAS = 0``), and the fifth run is the one of record.
