@@ -79,11 +79,12 @@ idwt-grt:
 idwt-route:
 	$(call orfs,vdec_idwt) TNS_END_PERCENT=10 route
 
-# Metal fill stage, final report with extraction, GDS. The router's database
-# goes through the ECO stage first (flow/scripts/eco.tcl): repair on the
-# extracted parasitics, then the changed nets routed again. Its output
-# replaces 5_route.odb, and eco.done marks that it is the ECO's.
-idwt-final: idwt-eco
+# Metal fill stage, final report with extraction, GDS, from the router's
+# database. The ECO stage (flow/scripts/eco.tcl, make idwt-eco) is not part
+# of it: it routes the whole level again, and on the partition the new route
+# undid its repair (setup -1.117 to -1.242 ns, hold -0.169 to -0.536 ns,
+# partition ECO run record).
+idwt-final: idwt-route
 	$(call orfs,vdec_idwt) do-finish do-gds
 
 # The ECO is redone when the router's database is newer than its mark
@@ -140,7 +141,7 @@ top-grt-probe:
 top-route:
 	$(call orfs,vdec_top) TNS_END_PERCENT=10 route
 
-top-final: top-eco
+top-final: top-route
 	$(call orfs,vdec_top) do-finish do-gds
 
 top-eco:

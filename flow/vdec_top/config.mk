@@ -99,6 +99,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/scripts/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# After three router passes (32,591 violations left) the antenna repair's
+# diodes could not be legalized (DPL-0036) and the stage wrote nothing after
+# 98 minutes, so the top leaves antennas to the check (top compact tree run
+# record).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Clock tree and repair
 # The SRAM clock pins leave the clock net before the tree and hang on an
