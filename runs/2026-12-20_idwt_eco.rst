@@ -92,4 +92,27 @@ overflows after 30 rounds, commit 5bc64c1). Antenna repair on it found 131
 violations, inserted 75 jumpers and 154 diodes, and then rerouted 932 nets
 in an incremental loop that had made 27 rounds in 45 minutes when it was
 stopped. The partition's ECO now leaves antennas to the check
-(``VDEC_ECO_ANTENNAS = 0``), and the fifth run is the one of record.
+(``VDEC_ECO_ANTENNAS = 0``).
+
+The fifth run routed in 57 passes to two shorts on Metal5, with 120 nets
+over the antenna ratio, and its own extraction afterwards gave::
+
+    eco before: setup -1.117 ns (TNS -50.98), hold -0.169 ns, slew violations 318, capacitance violations 1
+    eco after:  setup -1.242 ns (TNS -36.50), hold -0.536 ns, slew violations 158, capacitance violations 2
+
+=======================  ============  ==============
+after extraction, slow   second route  fifth ECO run
+=======================  ============  ==============
+setup WNS                -1.117 ns     -1.242 ns
+hold WNS                 -0.169 ns     -0.536 ns
+slew violations          318           158
+router violations        0             2
+nets over antenna ratio  0             120
+=======================  ============  ==============
+
+The repair was made on the old route's parasitics, and the new route of the
+whole level changed them, so the ECO undid most of its own repair and added
+shorts and antennas. The final stage therefore runs from the router's
+database again (``make idwt-final``), and the ECO stays a separate target
+until it can keep the untouched wires. The second route is the partition's
+database of record.
