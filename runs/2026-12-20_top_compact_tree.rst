@@ -70,4 +70,31 @@ Its first pass took 40 minutes at 8 threads and left::
     Short     0   79  18603  126  7674   16  2712   56  5935  253  1178
 
 (Metal1, Via1, Metal2 and so on up to TopMetal1), about as many as on the
-inflated placement.
+inflated placement. Its second pass reached 57,121 at 40% after 13
+minutes, so that route was stopped in favour of the database with the
+repeaters.
+
+The repeater database (8042d85) routed globally to 1,163 overflows after
+ten rounds. Its detailed route was limited to three passes
+(``DETAILED_ROUTE_END_ITERATION=2`` on the command line) so that a routed
+database, however dirty, would come out within the session:
+
+=====  ==========  ============
+pass   violations  elapsed
+=====  ==========  ============
+0      61,010      32.6 min
+1      34,877      27.2 min
+2      32,591      26.7 min
+=====  ==========  ============
+
+The flow's antenna repair after the detailed route then inserted diodes
+that the legalizer could not place::
+
+    [INFO DPL-0035]  ANTENNA_2306
+    [ERROR DPL-0036] Detailed placement failed.
+
+and the stage wrote no database after 98 minutes. The top now skips that
+repair (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``). The top is not routed. At
+about 27 minutes a pass and a slow fall after the second pass, its
+detailed route needs either less overflow going in or many more passes
+than a session leaves.
