@@ -66,7 +66,7 @@ foreach net [$block getNets] {
 
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} { source $::env(FASTROUTE_TCL) }
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
-set reroute_all [expr {![info exists ::env(VDEC_ECO_REROUTE)] || $::env(VDEC_ECO_REROUTE) ne "changed"}]
+set reroute_all [expr {[info exists ::env(VDEC_ECO_REROUTE)] && $::env(VDEC_ECO_REROUTE) eq "all"}]
 if {!$reroute_all} {
   global_route -start_incremental -allow_congestion
 }
@@ -139,14 +139,14 @@ set removed 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-# The router read the kept wires of the untouched nets as well as every
-# net's new guides: on the partition its first pass after an ECO of 2,832
-# rerouted nets ended with 515,609 violations, most of them shorts. The
-# incremental global route of the whole level was congested as well, and
-# antenna repair on it stopped with GRT-0232. So by default every signal net
-# loses its wires and the level is routed again from a new global route
-# (VDEC_ECO_REROUTE = changed keeps the untouched nets and routes the rest
-# incrementally).
+# The detailed router routes every net that has a guide, and the
+# incremental global route leaves one on every net. With the untouched nets'
+# wires kept as well, its first pass on the partition ended with 515,609
+# violations. So the nets that keep their wires lose their guides after the
+# global route. VDEC_ECO_REROUTE = all destroys every signal wire and routes
+# the level again from a new global route instead, which on the partition
+# changed the parasitics enough to undo the repair (partition ECO run
+# record).
 if {$reroute_all} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -168,6 +168,10 @@ if {$reroute_all} {
   global_route {*}$grt_args
 } else {
   global_route -end_incremental -allow_congestion
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { $net clearGuides }
+  }
 }
 
 # Antennas are repaired on the global route only. A repair after the
