@@ -116,3 +116,19 @@ shorts and antennas. The final stage therefore runs from the router's
 database again (``make idwt-final``), and the ECO stays a separate target
 until it can keep the untouched wires. The second route is the partition's
 database of record.
+
+Why the kept wires failed
+-------------------------
+
+The incremental global route leaves a guide on every net, and the detailed
+router routes every net that has one. A probe on the second route resized
+ten ``sg13g2_buf_2`` cells, destroyed the wires of their 18 nets, and
+cleared the guides of the 36,414 nets that kept their wires. Track
+assignment then took only the 18 nets, and the router's passes gave::
+
+    [INFO DRT-0184] Done with 145 vertical wires in 4 frboxes and 203 horizontal wires in 5 frboxes.
+    [INFO DRT-0199]   Number of violations = 276.
+    [INFO DRT-0199]   Number of violations = 36.
+
+at about three minutes a pass. The ECO now clears those guides and keeps
+the untouched wires by default (commit 48f70b7).
