@@ -132,3 +132,11 @@ assignment then took only the 18 nets, and the router's passes gave::
 
 at about three minutes a pass. The ECO now clears those guides and keeps
 the untouched wires by default (commit 48f70b7).
+
+On the whole repair (493 new or resized cells, 354 of them hold buffers,
+fillers removed, the wires of 2,832 nets destroyed) that was not enough.
+Track assignment took 9,051 vertical and 11,537 horizontal wires, as it
+should, but the first pass stood at 397,391 violations at 80% and was
+stopped. What differs from the probe (the fillers, the legalized new
+cells, the nets to ports and SRAM pins) has not been isolated, so the ECO's
+route stays open.
