@@ -94,7 +94,10 @@ that the legalizer could not place::
     [ERROR DPL-0036] Detailed placement failed.
 
 and the stage wrote no database after 98 minutes. The top now skips that
-repair (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``). The top is not routed. At
+repair (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``). With that setting one pass
+of the same database (``DETAILED_ROUTE_END_ITERATION=0``) wrote its
+``5_route.odb`` with 61,010 violations, which only serves to try the later
+stages. The top is not routed. At
 about 27 minutes a pass and a slow fall after the second pass, its
 detailed route needs either less overflow going in or many more passes
 than a session leaves.
