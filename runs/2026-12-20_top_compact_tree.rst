@@ -97,7 +97,16 @@ and the stage wrote no database after 98 minutes. The top now skips that
 repair (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``). With that setting one pass
 of the same database (``DETAILED_ROUTE_END_ITERATION=0``) wrote its
 ``5_route.odb`` with 61,010 violations, which only serves to try the later
-stages. The top is not routed. At
+stages. Finished to GDS, it gave the top's first extraction, and
+``signoff run --only parasitics,slack`` passed the extraction items and
+read::
+
+    fail setup/func/slow_1p08V_125C: -9.7439 ns ... u_pbuf/g_read_queue[0].u_queue/head_key[0]$_DFFE_PN0P_/Q to u_pbuf/g_pair[1].u_pair/u_sram_a/core_wdata_q[32]$_DFF_PN0_/D; 1792 of 21053 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.59301 ns ... bist_din_q[31]$_DFF_PN0_/Q to ... core_wmask_q[31]$_DFF_PN0_/SCD; 306 of 21053 endpoints miss
+
+Those figures come from a route with 61,010 violations, whose detours and
+shorts the extraction reads as wire, so they say little about the design.
+The top is not routed. At
 about 27 minutes a pass and a slow fall after the second pass, its
 detailed route needs either less overflow going in or many more passes
 than a session leaves.
