@@ -22,11 +22,27 @@ source [file join [file dirname [info script]] fences.tcl]
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
+# Each corner reads the extraction with sign-off's capacitance scale
+# (VDEC_CAP_SCALE), written into the SPEF's C_UNIT as sign-off does.
+# Unscaled, the partition read -1.117 ns where sign-off read -1.824 ns.
 proc eco_extract {tag} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/eco_$tag.spef
   write_spef $spef
-  read_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regexp {\n\*C_UNIT 1 PF\n} $text]} {
+    utl::error FLW 783 "No '*C_UNIT 1 PF' line in $spef"
+  }
+  foreach {corner scale} $::env(VDEC_CAP_SCALE) {
+    if {[sta::find_scene $corner] eq "NULL"} continue
+    set scaled $::env(RESULTS_DIR)/eco_${tag}_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file [regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n"]
+    close $file
+    read_spef -corner $corner $scaled
+  }
 }
 
 proc eco_figures {tag} {
@@ -72,11 +88,21 @@ if {!$reroute_all} {
 }
 
 repair_design_helper
-# Setup in the level's passes, as after the tree (flow/scripts/setup_passes.tcl)
-set passes [expr {[info exists ::env(VDEC_SETUP_PASSES)] ? $::env(VDEC_SETUP_PASSES) : "sizing buffering sizing"}]
-source [file join [file dirname [info script]] setup_passes.tcl]
-::vdec_setup_passes $passes {}
+
+# Setup in the level's passes, as after the tree (flow/scripts/setup_passes.tcl).
+# VDEC_ECO_SCOPE = hold leaves setup alone, so that only transition,
+# capacitance and hold cells are added, which keeps the touched nets few.
+set scope [expr {[info exists ::env(VDEC_ECO_SCOPE)] ? $::env(VDEC_ECO_SCOPE) : "all"}]
+if {$scope ni {all hold}} {
+  utl::error FLW 782 "Unknown VDEC_ECO_SCOPE $scope"
+}
+if {$scope eq "all"} {
+  set passes [expr {[info exists ::env(VDEC_SETUP_PASSES)] ? $::env(VDEC_SETUP_PASSES) : "sizing buffering sizing"}]
+  source [file join [file dirname [info script]] setup_passes.tcl]
+  ::vdec_setup_passes $passes {}
+}
 repair_timing_helper -hold
+eco_figures repaired
 
 # Legalize the new and resized cells only
 set changed {}

@@ -29,6 +29,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
+# Sign-off extracts the slow corner with 12% more capacitance and the fast
+# corner with 12% less, so the estimates and the ECO's extraction do too
+export VDEC_CAP_SCALE = slow 1.12 fast 0.88 typ 1.0
+export LAYER_PARASITICS_FILE = $(VDEC_ROOT)/flow/scripts/layer_rc.tcl
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 export LOAD_ADDITIONAL_FILES = 0
 

@@ -27,6 +27,10 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(IDWT_DIR)/vdec_idwt_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
+# Sign-off extracts the slow corner with 12% more capacitance and the fast
+# corner with 12% less, so the estimates and the ECO's extraction do too
+export VDEC_CAP_SCALE = slow 1.12 fast 0.88 typ 1.0
+export LAYER_PARASITICS_FILE = $(VDEC_ROOT)/flow/scripts/layer_rc.tcl
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(IDWT_DIR)/6_final.gds
 export LOAD_ADDITIONAL_FILES = 0
 
