@@ -82,7 +82,11 @@ foreach net [$block getNets] {
 
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} { source $::env(FASTROUTE_TCL) }
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
-set reroute_all [expr {[info exists ::env(VDEC_ECO_REROUTE)] && $::env(VDEC_ECO_REROUTE) eq "all"}]
+set reroute [expr {[info exists ::env(VDEC_ECO_REROUTE)] ? $::env(VDEC_ECO_REROUTE) : "guides"}]
+if {$reroute ni {changed guides all}} {
+  utl::error FLW 784 "Unknown VDEC_ECO_REROUTE $reroute"
+}
+set reroute_all [expr {$reroute eq "all"}]
 if {!$reroute_all} {
   global_route -start_incremental -allow_congestion
 }
@@ -166,14 +170,15 @@ foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 # The detailed router routes every net that has a guide, and the
-# incremental global route leaves one on every net. With the untouched nets'
-# wires kept as well, its first pass on the partition ended with 515,609
-# violations. So the nets that keep their wires lose their guides after the
-# global route. VDEC_ECO_REROUTE = all destroys every signal wire and routes
-# the level again from a new global route instead, which on the partition
-# changed the parasitics enough to undo the repair (partition ECO run
-# record).
-if {$reroute_all} {
+# incremental global route leaves one on every net. Kept wires failed both
+# ways on the partition: with their guides the router's first pass ended with
+# 515,609 violations, and with the guides cleared (VDEC_ECO_REROUTE =
+# changed) it still reached 139,192 by 30% of it. A new global route for
+# every net (all) changed the parasitics enough to undo the repair. So by
+# default (guides) every signal wire is destroyed and the router follows the
+# guides of the incremental global route, where untouched nets keep their
+# old global routes (partition ECO run record).
+if {$reroute ne "changed"} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     dict set dirty [$net getName] $net
@@ -194,9 +199,11 @@ if {$reroute_all} {
   global_route {*}$grt_args
 } else {
   global_route -end_incremental -allow_congestion
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} { $net clearGuides }
+  if {$reroute eq "changed"} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} { $net clearGuides }
+    }
   }
 }
 
