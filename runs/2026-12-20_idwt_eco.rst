@@ -140,3 +140,40 @@ should, but the first pass stood at 397,391 violations at 80% and was
 stopped. What differs from the probe (the fillers, the legalized new
 cells, the nets to ports and SRAM pins) has not been isolated, so the ECO's
 route stays open.
+
+A hold and transition ECO on the old guides
+-------------------------------------------
+
+With sign-off's capacitance scale in the ECO's extraction (run record
+``2026-12-20_cap_scale``), we ran the ECO on the second route once more
+with the repair limited to transition, capacitance and hold
+(``VDEC_ECO_SCOPE = hold``), at 3 threads::
+
+    eco before:   setup -1.825 ns (TNS -176.86), hold -0.221 ns, slew violations 523, capacitance violations 3
+    eco repaired: setup -1.396 ns (TNS -116.77), hold 0.030 ns, slew violations 100, capacitance violations 0
+
+The repair added 67 buffers and resized 84 cells in ``repair_design`` and
+added 302 hold buffers, 453 cells new or resized in all. Keeping the untouched wires with their
+guides cleared failed again, at 139,192 violations by 30% of the first
+pass. The ECO now destroys every signal wire and lets the router follow
+the incremental global route's guides, where untouched nets keep their old
+global routes (``VDEC_ECO_REROUTE = guides``, the default since a24fb82).
+That route ended clean in five passes (20,248, 8,289, 7,791, 243 and 0
+violations, about 50 minutes at 3 threads), and its extraction gave::
+
+    eco after: setup -2.741 ns (TNS -178.20), hold 0.007 ns, slew violations 192, capacitance violations 4
+
+Hold is met, but setup lost 0.9 ns and 76 nets break the antenna ratio,
+since the partition's ECO leaves antennas to the check. The worst path
+runs through two fanout buffers that ``repair_design`` added on
+``u_vlift/state[4]``::
+
+     6    0.162    1.018    0.805    4.588 ^ fanout7779/X (sg13g2_buf_1)
+     8    0.480    3.022    2.272    6.860 ^ fanout7778/X (sg13g2_buf_1)
+
+On extracted parasitics the new nets have none, so the resizer saw no wire
+load and chose the smallest buffer, which then drives 480 fF over the
+lanes. The guide route itself works; the ECO must size what it adds on
+estimated wires (the incremental global route's) before the detailed
+route, which is open. The second route stays the partition's database of
+record.
