@@ -59,16 +59,34 @@ if {[llength $open_inputs]} {
 # Each entry is an instance path (empty for the top) and a SPEF file. A
 # missing file is reported and the run goes on, so that the nets it leaves
 # bare are counted as well.
+# Sign-off reads the extraction with its corner's capacitance scale in the
+# SPEF's C_UNIT, so each file is read through a scaled copy.
+set scale $::env(TIMING_CAP_SCALE)
+record cap_scale $scale
+set copies 0
 foreach {path spef} $::env(TIMING_SPEFS) {
   if {![file readable $spef]} {
     fail "SPEF missing: $spef"
     continue
   }
-  if {$path eq ""} {
-    read_spef $spef
-  } else {
-    read_spef -path $path $spef
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
+    fail "no '*C_UNIT 1 PF' line in $spef"
+    continue
   }
+  set scaled $out/scaled_[incr copies].spef
+  set stream [open $scaled w]
+  puts -nonewline $stream $text
+  close $stream
+  unset text
+  if {$path eq ""} {
+    read_spef $scaled
+  } else {
+    read_spef -path $path $scaled
+  }
+  file delete $scaled
   record spef_read "[expr {$path eq {} ? $::env(TIMING_DESIGN) : $path}] $spef"
 }
 

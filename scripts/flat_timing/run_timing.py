@@ -15,6 +15,8 @@ HERE = Path(__file__).resolve().parent
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 STDCELL = {"slow": "sg13g2_stdcell_slow_1p08V_125C.lib", "fast": "sg13g2_stdcell_fast_1p32V_m40C.lib"}
 SRAM_CORNER = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
+# The extraction rules are nominal; sign-off reads each corner's SPEF with this capacitance unit
+CAP_SCALE = {"slow": 1.12, "fast": 0.88}
 PARTITION = "u_idwt"
 REQUIRED = ["scope", "mode", "corner", "parasitics", "open_partition_inputs", "clocks", "bare_nets",
             "partial_nets", "unconstrained", "setup_worst", "setup_tns", "setup_failing", "setup_path",
@@ -129,6 +131,7 @@ def session_settings(args, scope, mode, corner):
         "TIMING_LIBS": tcl_list(libs),
         "TIMING_NETLISTS": tcl_list(netlists),
         "TIMING_SPEFS": tcl_list(spefs),
+        "TIMING_CAP_SCALE": str(CAP_SCALE[corner]),
         "TIMING_SDCS": tcl_list(sdcs),
         "TIMING_ROOT": str(args.root),
         "TIMING_CLOCK_LIMITS": tcl_list(limits),
