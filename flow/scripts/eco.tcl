@@ -29,6 +29,11 @@ proc eco_extract {tag} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/eco_$tag.spef
   write_spef $spef
+  eco_read_spef $tag
+}
+
+proc eco_read_spef {tag} {
+  set spef $::env(RESULTS_DIR)/eco_$tag.spef
   set file [open $spef]
   set text [read $file]
   close $file
@@ -92,6 +97,15 @@ if {!$reroute_all} {
 }
 
 repair_design_helper
+
+# New nets have no extracted parasitics, so repair_design sized their
+# drivers for no wire at all (a sg13g2_buf_1 on 480 fF after the route).
+# They are sized again on placement estimates before the extraction is read
+# back for the timing repair.
+estimate_parasitics -placement
+repair_design_helper
+eco_read_spef before
+eco_figures sized
 
 # Setup in the level's passes, as after the tree (flow/scripts/setup_passes.tcl).
 # VDEC_ECO_SCOPE = hold leaves setup alone, so that only transition,
