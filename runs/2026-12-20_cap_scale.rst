@@ -41,3 +41,27 @@ must be routed again to see what the repair makes of the larger loads, and
 the top's route of record was repaired without it. The hold figure above
 (-0.221 ns) is the flow's SDC with the scan enable free, which is why it
 differs from sign-off's functional-mode -0.166 ns.
+
+Flat timing
+-----------
+
+Flat timing (``make flat-timing``) now reads each SPEF through a copy with
+the corner's ``C_UNIT``. On the top's one-pass route and the partition's
+second route it took 2.3 minutes and gave the top's sign-off figures
+exactly::
+
+    scope mode corner    setup ns       TNS  fail   hold ns       TNS  fail
+    flat func slow         -9.744 -1809.649  3013    -0.650   -60.967   382
+    flat func fast          1.404     0.000     0    -0.593  -104.050   935
+    flat shift slow        17.461     0.000     0    -0.650   -67.585   409
+    flat shift fast        18.691     0.000     0    -0.593  -112.625   962
+
+against -9.7439 ns, -0.65019 ns and -0.59301 ns in the top's sign-off run.
+These are the figures of a route with 61,010 violations. The top's SPEF
+also names nets that its netlist lacks (3,581 warnings, the first on
+``ANTENNA_590``), and 28 nets miss loads, which the check reports as
+failures and which have not been traced yet. With the ``C_UNIT`` line of
+the partition's SPEF changed to ``1000 FF``, the session failed as it
+should::
+
+    FAIL idwt func slow: no '*C_UNIT 1 PF' line in /tmp/bad_cunit.spef
