@@ -272,3 +272,39 @@ diagnosis and the fix.
      - 0
      - -
      - ``2026-12-20_idwt_eco``
+   * - top, 8042d85 (full detailed route, no end iteration)
+     - detailed route, stopped in the ninth pass
+     - -
+     - -
+     - -
+     - 1,163
+     - 3,326 after eight passes
+     - -
+     - ``2026-12-20_top_full_route``
+   * - top, 8042d85 (one-pass route), sign-off run on c32372b
+     - whole sign-off run
+     - -9.744
+     - -1,421
+     - -0.650
+     - -
+     - 27,033 (sign-off's count)
+     - -
+     - ``2026-12-20_signoff_top_one_pass``
+   * - idwt, a24fb82 (hold ECO on the old guides, sign-off capacitance)
+     - ECO detailed route clean in five passes, extracted
+     - -2.741
+     - -178.2
+     - +0.007
+     - -
+     - 0
+     - -
+     - ``2026-12-20_idwt_eco``
+   * - idwt, trial (clock gate copies, sign-off capacitance)
+     - tree; global route with repair
+     - -0.624; -1.285
+     - -44.3; -
+     - met
+     - 0
+     - -
+     - -
+     - ``2026-12-20_idwt_gate_copies``
