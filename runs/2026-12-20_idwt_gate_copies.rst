@@ -58,11 +58,22 @@ global route                           no overflow; repair added 714
                                        69 for setup, -0.579 ns after it,
                                        -1.285 ns after the incremental
                                        reroute
-detailed route                         one violation left after 31
-                                       passes; 373 antenna violations,
-                                       539 diodes, routed again
+detailed route                         one violation left after 51
+                                       passes (about 95 minutes at 4
+                                       threads); antenna repair found
+                                       373 violations and inserted 539
+                                       diodes, and the next route's
+                                       first pass had 13,742 violations
 =====================================  ===========================
 
 The setup figures here use the sign-off capacitance, and those of the
 second route did not (-0.505 ns at the end of its global route), so the
 two are not directly comparable.
+
+The run was stopped there, so that the session's other runs could finish.
+The route stage writes its database only when it ends, so nothing after
+the global route was kept, and the trial has no extraction: its effect on
+the routed clock slew, port skew and setup is not measured. The antenna
+repair after the detailed route cost a near full second route here; a
+trial that must end within a session should leave antennas to a later
+step.
