@@ -66,5 +66,11 @@ everywhere, so this path has not yet been read against the route's shorts.
 Flat timing on the same parasitics gives the same worst figures
 (``runs/2026-12-20_cap_scale.rst``).
 
-The kit's DRC was still running when this record was written, and its
-result is given in the README's status.
+The kit's DRC did not finish. Its decks read a flattened GDS of 434 MB,
+and after an hour four of its seven deck parts were still running with
+empty logs, when the session's time ran out and the run was stopped. The
+top's DRC has not been judged, and the record check, which follows the
+whole run, did not run either. Both stand in ``signoff/pending``. The
+one-pass route's 27,033 routing violations would fail the decks in any
+case. A DRC run of the top needs a finished route and a session with
+room for the decks, which ran over an hour here without ending.
