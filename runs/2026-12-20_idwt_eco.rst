@@ -177,3 +177,34 @@ lanes. The guide route itself works; the ECO must size what it adds on
 estimated wires (the incremental global route's) before the detailed
 route, which is open. The second route stays the partition's database of
 record.
+
+The ECO now sizes what ``repair_design`` adds on placement estimates
+before it reads the extraction back for the timing repair (commit
+18be7ee). The second run on the same database, again with
+``VDEC_ECO_SCOPE = hold`` and the guide route, at 3 threads::
+
+    eco before:   setup -1.825 ns (TNS -176.86), hold -0.221 ns, slew violations 523, capacitance violations 3
+    eco repaired: setup -1.396 ns (TNS -120.04), hold 0.030 ns, slew violations 120, capacitance violations 0
+    eco after:    setup -1.751 ns (TNS -146.24), hold -0.013 ns, slew violations 164, capacitance violations 3
+
+The route ended clean in six passes (20,406, 7,963, 7,483, 276, 16 and 0
+violations, about two hours at 3 threads on a loaded machine), with 72
+nets over the antenna ratio.
+
+====================  ============  ==============  ==============
+extraction, sign-off  second route  first guide     second guide
+capacitance                         ECO             ECO (sized)
+====================  ============  ==============  ==============
+setup WNS             -1.825 ns     -2.741 ns       -1.751 ns
+hold WNS              -0.221 ns     +0.007 ns       -0.013 ns
+slew violations       523           192             164
+router violations     0             0               0
+antenna nets          0             76              72
+====================  ============  ==============  ==============
+
+Hold and slew are much better and setup no worse, but the route still
+moves the parasitics enough to leave a few hold endpoints 13 ps short, and
+the ECO leaves 72 antenna nets. The result was not put through the
+partition's sign-off run within the session, so the second route stays its
+database of record. These are the flow's own figures, with the flow's SDC
+(scan enable free), not sign-off's.
