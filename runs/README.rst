@@ -308,3 +308,12 @@ diagnosis and the fix.
      - -
      - -
      - ``2026-12-20_idwt_gate_copies``
+   * - idwt, 18be7ee (hold ECO, new buffers sized on placement estimates)
+     - ECO detailed route clean in six passes, extracted
+     - -1.751
+     - -146.2
+     - -0.013
+     - -
+     - 0
+     - -
+     - ``2026-12-20_idwt_eco``
