@@ -108,6 +108,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # 98 minutes, so the top leaves antennas to the check (top compact tree run
 # record).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The top's detailed route ends after ten passes, since the flow writes the
+# routed database only when the router ends and a full route did not end
+# within a session (top full route run record: 3,326 violations after eight
+# passes, 3.5 hours at 8 threads). What is left is listed by the checks.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Clock tree and repair
 # The SRAM clock pins leave the clock net before the tree and hang on an
