@@ -115,6 +115,10 @@ if {$scope ni {all hold}} {
   utl::error FLW 782 "Unknown VDEC_ECO_SCOPE $scope"
 }
 if {$scope eq "all"} {
+  # Buffer removal merges two routed nets, and the incremental global route
+  # then found no segment at the merged net's pin and stopped the ECO
+  # (GRT-0703, after five removals on the partition)
+  set ::env(SKIP_BUFFER_REMOVAL) 1
   set passes [expr {[info exists ::env(VDEC_SETUP_PASSES)] ? $::env(VDEC_SETUP_PASSES) : "sizing buffering sizing"}]
   source [file join [file dirname [info script]] setup_passes.tcl]
   ::vdec_setup_passes $passes {}
