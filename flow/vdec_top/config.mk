@@ -72,7 +72,15 @@ export GPL_TIMING_DRIVEN = 0
 # after ten rounds and the placed estimate at -4.78 ns (TNS -1,727), against
 # -6.26 ns (TNS -7,184) with the inflation (top placement timing run record).
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(VDEC_ROOT)/flow/scripts/scan_stitch.tcl
+# The strip between the column and the partition is screened during global
+# placement (flow/vdec_top/strip_screen.tcl); the screen goes before the
+# chains are stitched
+# A screen of 30% took the global route of the placed top (no tree) from
+# 694 to 194 overflows, and its wire length from 8.95 to 8.90 m (top strip
+# screen run record)
+export VDEC_STRIP_SCREEN = 0.3
+export PRE_GLOBAL_PLACE_TCL = $(VDEC_ROOT)/flow/vdec_top/strip_screen.tcl
+export POST_GLOBAL_PLACE_TCL = $(VDEC_ROOT)/flow/vdec_top/post_global_place.tcl
 # Buffers inside a channel fence join it before each legalization
 export PRE_DETAIL_PLACE_TCL = $(VDEC_ROOT)/flow/scripts/fences.tcl
 export SCAN_CHAINS = 16
