@@ -488,3 +488,82 @@ is not expected to get later. Every F row is open.
        start ``m_axis_*`` 20 um higher. Keep ``rst_n`` and ``axil_rst_n``
        on the west edge.
      - Floorplan check and its spoilt copy after the pin change.
+
+Review of the partition's clock gate copies (trial, not adopted)
+----------------------------------------------------------------
+
+The partition's entry gates each drive 64 or 68 registers through an H-tree
+as wide as the registers' spread, which gave 403 ps of clock slew and
+0.762 ns of port skew at sign-off. A trial hook copies every
+``sg13g2_slgcp_1`` that drives 9 to 200 registers once per group of about
+eight, split by location and split again above 200 um, with each copy on the
+gate's own CLK, GATE and SCE nets (partition gate copies run record). The
+trial was worked through against the statement of work, the partition's RTL,
+constraints and flow, and its databases up to global route (the route was
+never finished). The G rows are open, and the hook is not in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - From the same placed database and the same repair script, setup
+       after the tree ends at -0.624 ns on 58 endpoints with the copies,
+       against +0.001 ns without them. The worst endpoint
+       (``u_vlift/u_write_low/g_entry[0].value[54]``) keeps its clock skew
+       and gains 0.65 ns of data path; the cause is not found.
+     - major
+     - Find where the data path grows (the enable nets' buffering is the
+       first suspect, see G2) before the hook is used.
+     - A run to global route with only the tree settings changed reaches
+       setup slack of zero or better.
+   * - G2
+     - The copies share the gate's enable and test enable, so those nets
+       fan out far past the Liberty limit of 8: 32 enable nets above 8
+       (27 loads at most) and 22 of 23 ``scan_en`` leaf nets (59 at
+       most). The tree stage then had 34 fanout and 1,397 slew violations
+       (0 and 194 without copies); repair at global route mended them with
+       714 buffers against 157.
+     - moderate
+     - Buffer the enable and test-enable nets in the hook, per group.
+     - Fanout and slew counts at the tree stage no worse than without
+       copies.
+   * - G3
+     - The 200 um split goes down to single registers: 34 copies drive one
+       register and 45 drive two. The tree builder skips the one-register
+       nets (34 CTS-0041 warnings), and a gate's clock pin (4.98 fF) loads
+       the tree more than the register it gates (2.94 fF).
+     - minor
+     - Set a smallest group (four registers, say) and let wider groups
+       stand.
+     - No copy below the smallest group and no CTS-0041 in the tree log.
+   * - G4
+     - Clock power rises from 10.4 to 11.9 mW (14%), the gate cells alone
+       from 0.15 to 1.54 mW, at the slow corner with default activity.
+     - minor
+     - State the cost against the slew and skew it buys.
+     - Sign-off's power and IR checks on the workload with the copies.
+   * - G5
+     - The only full run also changed the slew and capacitance margins
+       (25%) and the global-route repair's reach, and its detailed route
+       was stopped, so no extracted figure, final netlist or equivalence
+       result exists for the copies. The move from the wrappers' own gates
+       to copies made by a layout script also needs the equivalence check
+       to accept the new gates.
+     - moderate
+     - A clean run with only the tree settings changed, through routing.
+     - ``signoff run`` with timing, electrical, equiv and lvs on that run.
+
+Checked with no fault found: every one of the 4,248 gated registers is still
+clocked through a gate whose enable is the original enable (or one of 12
+repair copies of its driver), every copy's test enable is ``scan_en``, all
+617 clock gating checks meet setup and hold after repair, and the scan
+chains' order, lengths and clocks are unchanged (shift hold +0.017 ns). Not
+checked: equivalence and timing after routing (no routed database), power on
+the real workload, and the ``scan_en`` switching paths, which no constraint
+file times.
