@@ -208,3 +208,39 @@ the ECO leaves 72 antenna nets. The result was not put through the
 partition's sign-off run within the session, so the second route stays its
 database of record. These are the flow's own figures, with the flow's SDC
 (scan enable free), not sign-off's.
+
+Setup in scope (flow commit a1de6e1)
+----------------------------------
+
+A third run on the second route repaired setup as well
+(``VDEC_ECO_SCOPE = all``, the level's passes sizing, buffering and sizing),
+with the guide route, at 3 threads. Its first try stopped in the first
+sizing pass: after five buffer removals the incremental global route found
+no segment at a merged net's pin (GRT-0703). The ECO now runs the setup
+passes without buffer removal. The second try::
+
+    eco before:   setup -1.825 ns (TNS -176.86), hold -0.221 ns, slew violations 523, capacitance violations 3
+    eco sized:    setup -1.396 ns (TNS -120.04), hold -0.221 ns, slew violations 120, capacitance violations 0
+    eco repaired: setup -0.807 ns (TNS -11.27), hold 0.030 ns, slew violations 104, capacitance violations 0
+    eco edits: 613 cells new or resized, 0 removed, wires of 36432 nets destroyed
+    eco after:    setup -2.447 ns (TNS -218.08), hold 0.007 ns, slew violations 156, capacitance violations 3
+
+The route took 20,123, 8,053, 7,517, 187 and 27 violations in its first
+passes and ended at 3 after the stubborn-tile passes (about 1.5 hours), with
+69 nets over the antenna ratio. On the extracted parasitics before the
+route, the repair reached -0.807 ns; after the route, setup was 1.6 ns
+worse. The worst path after it (``u_rowstore/pair_q[1]`` to
+``u_vlift/stage3_sat``) loses its time on two long nets driven by
+``sg13g2_nand2_2`` cells::
+
+    u_vlift/_2226_/Y                 sg13g2_nand2_2   0.266 pF  slew 1.298  delay 1.080
+    u_vlift/g_even[1].u_even/_444_/Y sg13g2_nand2_2   0.394 pF  slew 1.925  delay 1.204
+
+The second of these carried 203 fF on the second route (partition setup
+gap analysis), so the new route of that net is about twice as long. The
+repair had nothing to say about it, since on the old parasitics it was
+not critical enough. Destroying every wire and routing again along the
+guides moves the long nets' routes by more than the repair wins, so the
+ECO cannot close setup this way. The result was not adopted and the second
+route stays the database of record. What is needed is a reroute of the
+changed nets only, which failed on the kept wires earlier in this record.
