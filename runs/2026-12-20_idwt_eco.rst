@@ -210,7 +210,7 @@ database of record. These are the flow's own figures, with the flow's SDC
 (scan enable free), not sign-off's.
 
 Setup in scope (flow commit a1de6e1)
-----------------------------------
+------------------------------------
 
 A third run on the second route repaired setup as well
 (``VDEC_ECO_SCOPE = all``, the level's passes sizing, buffering and sizing),
