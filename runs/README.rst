@@ -317,3 +317,31 @@ diagnosis and the fix.
      - 0
      - -
      - ``2026-12-20_idwt_eco``
+   * - idwt, a1de6e1 (ECO with setup in scope, sign-off capacitance)
+     - ECO repaired on the extraction; detailed route to 3 violations,
+       extracted
+     - -0.807; -2.447
+     - -11.3; -218.1
+     - +0.030; +0.007
+     - -
+     - 3
+     - -
+     - ``2026-12-20_idwt_eco``
+   * - top, 8042d85 placement (probe, no tree)
+     - global route of the placed top
+     - -
+     - -
+     - -
+     - 694
+     - -
+     - -
+     - ``2026-12-21_top_strip_screen``
+   * - top, 5bb7ed4 (strip screen at 30%, probe, no tree)
+     - global route of the placed top
+     - -
+     - -
+     - -
+     - 194
+     - -
+     - -
+     - ``2026-12-21_top_strip_screen``
