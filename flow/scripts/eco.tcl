@@ -92,9 +92,31 @@ if {$reroute ni {changed guides all}} {
   utl::error FLW 784 "Unknown VDEC_ECO_REROUTE $reroute"
 }
 set reroute_all [expr {$reroute eq "all"}]
+
+# Signal wires go before the incremental global route starts. It counts the
+# wires in the database as obstructions, and with them still in place the
+# partition's grid kept 70% of its capacity (44% on Metal2), so the nets
+# that the ECO touched were sent round the row store's macro stack
+# (even_sat[1] from 1,009 to 1,830 um). Every wire is routed again along
+# the kept guides anyway.
+set destroyed 0
+if {$reroute eq "guides"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+}
 if {!$reroute_all} {
   global_route -start_incremental -allow_congestion
 }
+
+# A pin swap reroutes a net that keeps its cells, and one such net (the
+# same even_sat[1]) carried the worst path after the reroute
+set ::env(SKIP_PIN_SWAP) 1
 
 repair_design_helper
 
@@ -202,7 +224,6 @@ if {$reroute ne "changed"} {
     dict set dirty [$net getName] $net
   }
 }
-set destroyed 0
 dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
