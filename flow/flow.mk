@@ -15,7 +15,7 @@ report = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place
   QT_QPA_PLATFORM=offscreen RUN_LOG_NAME_STEM=report_$(2)
 
 .PHONY: rtl-snapshot idwt-lanes idwt-synth idwt-place idwt-repair idwt-tree idwt-grt idwt-route idwt-eco idwt-final idwt-report idwt-abstract
-.PHONY: top-synth top-place top-repair top-tree top-grt top-grt-probe top-route top-eco top-final top-report
+.PHONY: top-synth top-place top-repair top-tree top-grt top-grt-probe top-route top-route-continue top-eco top-final top-report
 .PHONY: floorplan-check floorplan-check-bad flow-clean
 
 # Only files whose content changed are replaced, so that the flow's date
@@ -141,7 +141,23 @@ top-grt-probe:
 top-route:
 	$(call orfs,vdec_top) TNS_END_PERCENT=10 route
 
-top-final: top-route
+# The top's route stops after DETAILED_ROUTE_END_ITERATION passes and goes
+# on from its own database (flow/scripts/route_continue.tcl), then the
+# fillers go in again. Redone when the router's database is newer than the
+# mark.
+TOP_CONTINUE_ITERATIONS ?= 20
+top-route-continue: top-route
+	R=$(FLOW_WORK)/vdec_top/results; \
+	if [ ! -f $$R/route_continue.done ] || [ $$R/5_2_route.odb -nt $$R/route_continue.done ]; then \
+	  rm -f $$R/route_continue.done; \
+	  $(call orfs,vdec_top) VDEC_ROUTE_CONTINUE_ITERATIONS=$(TOP_CONTINUE_ITERATIONS) \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue || exit 1; \
+	  mv $$R/5_2_route_continued.odb $$R/5_2_route.odb; \
+	  $(call orfs,vdec_top) do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
+	  touch $$R/route_continue.done; \
+	fi
+
+top-final: top-route-continue
 	$(call orfs,vdec_top) do-finish do-gds
 
 top-eco:
