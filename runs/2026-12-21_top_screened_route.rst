@@ -1,0 +1,67 @@
+Top routed with the strip screen
+================================
+
+The top was placed again with the strip screen at 30% (flow commit 5bb7ed4,
+``runs/2026-12-21_top_strip_screen.rst``), from the floorplan and I/O
+placement of 8042d85, whose inputs had not changed, and taken through the
+tree, global route and a detailed route bounded at ten passes, all at 12
+threads. The partition's views are those of its second route.
+
+After the tree, setup was repaired to -0.052 ns on one endpoint and hold
+was met with 2,403 hold buffers (the last top without the screen reached
+-0.452 ns with 2,679, before the flow's estimates took sign-off's
+capacitance scale). The tree took 25 minutes and the global route 11::
+
+    [INFO RSZ-0094] Found 2112 endpoints with setup violations.
+        final | ... |   -0.054 | ... |     17 | u_pbuf/g_pair\[2\].u_pair/u_sram_...
+    unchain: 99 chained sg13g2_buf_1 rebuffer cells
+        final | ... |   -0.052 | ... |      1 | u_pbuf/g_pair\[3\].u_pair/u_sram_...
+    [INFO RSZ-0046] Found 1592 endpoints with hold violations.
+        final |       0 |    2403 |            0 |    +0.9% |   0.030 |   0.000 | ...
+
+    Total          3652927       1056320           28.92%             7 /  6 / 435
+    [INFO GRT-0018] Total wirelength: 9347983 um
+
+The global route kept 435 overflows against 1,163 without the screen
+(``doc/vdec_top_congestion_screened.png``). What is left lies at the east
+mouth of the second channel, above the second pair's lower macro.
+
+Detailed route
+--------------
+
+====  ========================  ========================  ==========
+pass  violations, screened      violations, unscreened    time (min)
+====  ========================  ========================  ==========
+0     53,269                    61,010                    22
+1     25,856                    34,877                    19
+2     23,686                    32,591                    17
+3     3,707                     9,405                     18
+4     1,223                     6,065                     4
+5     745                       4,752                     3
+6     653                       3,770                     3
+7     558                       3,326                     3
+8     448                       -                         2
+9     270                       -                         3
+10    99                        -                         2
+====  ========================  ========================  ==========
+
+The unscreened column is the full route of 8042d85 at 8 threads (top full
+route run record). The bounded route ended after 1 h 44 min with 99
+violations and wrote its database. ``flow/scripts/route_continue.tcl``
+then ran the router again on that database for 20 more passes at 10
+threads: the router kept the wires it read and started from the same 99
+violations, and ended at 33 after 14 minutes::
+
+    99 99 99 80 80 59 56 55 54 54 54 52 51 47 46 43 43 42 40 37 33
+
+All 33 are shorts, 20 on Metal4 and 13 on Metal5, and 20 of them touch
+``VDD`` or ``VSS``. They lie at x = 1,530 to 1,610 um and y = 1,213 to
+1,262 um, inside the second pair's lower macro below its pin edge, where
+the nets of that channel's east mouth cross the macro's Metal4 supply
+pins. The flow then put the fillers in again and wrote the final database
+and GDS (``doc/vdec_top_routed.png``). The router's antenna check found
+634 nets over the ratio, since the top skips antenna repair.
+
+A second continuation of 30 passes was started and stopped during its pin
+access, to give the sign-off run the cores, so whether the last 33
+violations clear with more passes is not known.
