@@ -345,3 +345,21 @@ diagnosis and the fix.
      - -
      - -
      - ``2026-12-21_top_strip_screen``
+   * - top, 5bb7ed4 (strip screen), route continued on 23b2f55
+     - tree; global route; detailed route and continuation, final GDS
+     - -0.052 (tree)
+     - -
+     - met (tree)
+     - 435
+     - 99 after eleven passes, 33 after 20 more
+     - 1,331,200 (sign-off)
+     - ``2026-12-21_top_screened_route``
+   * - top, same layout, sign-off run of this session
+     - every check but DRC
+     - -2.195
+     - -239.3
+     - -0.214
+     - -
+     - 34 (sign-off's count)
+     - -
+     - ``2026-12-21_top_screened_route``
