@@ -65,3 +65,56 @@ and GDS (``doc/vdec_top_routed.png``). The router's antenna check found
 A second continuation of 30 passes was started and stopped during its pin
 access, to give the sign-off run the cores, so whether the last 33
 violations clear with more passes is not known.
+
+Sign-off
+--------
+
+``signoff run signoff/vdec_top.toml`` ran on this layout with every check
+but the DRC (``--only``, 8 threads, 55 minutes), and with the DRC alone in a
+run of its own. The first run's verdict and the lines behind the open
+items::
+
+    SIGNOFF FAIL vdec_top (not signed off): 22 passed; failed: levels; open: routing,
+      antenna, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt,
+      faults; not run: drc
+    OPEN  routing      4 of 8 items passed
+            fail rules/Short/Metal4: 20 ..., rules/Short/Metal5: 13 ..., Metal_Spacing/TopMetal1: 1
+            fail shorts: 18 shorts: VSS to u_pbuf/g_pair[1].u_pair/wdata_b[45] on Via4 at 1529.760 1258.320 um, ...
+    OPEN  lvs          12 of 14 items passed
+            fail shorts: 3 shorts: VDD [...] with u_pbuf/g_pair[3].u_pair/u_sram_b/net2243 [...]
+    OPEN  slack        34 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -2.1947 ns, u_pbuf/hold_q$_DFF_PN0_/Q to
+              u_pbuf/g_pair[3].u_pair/u_sram_a/core_wdata_q[34]$_DFF_PN0_/D; 848 of 21053 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.21371 ns, u_bist/b_addr[5]$_DFF_PN0_/Q to u_idwt/bist_addr[5]
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 1104.9 ps (at most 150), ...; 3 of 9526 pins over
+    OPEN  electrical   6 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 3288 pins over; worst wire5628/A 5.903 ns (at most 1.2)
+            fail capacitance/func/slow_1p08V_125C: 120 pins over; worst fanout6738/X 1398 fF (at most 600)
+    OPEN  antenna      0 of 1 items passed
+            fail nets: 635 nets break an antenna rule
+    FAIL  levels       0 of 1 items passed
+            fail vdec_idwt: no run of its own has judged this GDS
+
+Against the one-pass route of 8042d85 that the previous sign-off run read,
+the figures moved as follows.
+
+========================  ==============  ================
+check                     one-pass route  screened route
+========================  ==============  ================
+routing rule violations   27,033          34
+LVS shorts                2,909           3
+setup WNS, slow           -9.744 ns       -2.195 ns
+hold WNS, fast            -0.593 ns       -0.214 ns
+slew pins over, slow      4,948           3,288
+antenna nets              694             635
+port skew                 0.888 ns        met
+========================  ==============  ================
+
+The setup and transition misses come from the route itself, since the top
+has no repair after the tree: the worst setup path runs from the buffer's
+``hold_q`` to every bank wrapper's write-data registers, and the worst slew
+is on long fanout nets of the BIST mask. A transition and timing ECO on
+this database is the next step. ``levels`` fails because the partition's
+last whole sign-off run judged an ECO trial's GDS, not the second route's;
+a whole run of the partition was started on it.
