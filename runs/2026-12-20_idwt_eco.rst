@@ -244,3 +244,41 @@ guides moves the long nets' routes by more than the repair wins, so the
 ECO cannot close setup this way. The result was not adopted and the second
 route stays the database of record. What is needed is a reroute of the
 changed nets only, which failed on the kept wires earlier in this record.
+
+Wires destroyed first (flow commit f034c95)
+-------------------------------------------
+
+The incremental global route of the ECO started while every old wire was
+still in the database, and counted the wires as obstructions: replayed on
+the second route, the grid had 698,352 of its tracks left against 1,001,914
+in the flow's own global route (Metal2 80,787 against 183,913). The nets the
+ECO touched were routed round the row store's macro stack on that grid
+(``even_sat[1]`` from 1,009 um to 1,830 um, after a pin swap had made it
+dirty), while the 35,466 untouched nets kept their guides exactly. The ECO
+now destroys every signal wire before the incremental route starts, and
+its setup passes swap no pins. The same run again, at 3 threads::
+
+    eco repaired: setup -1.052 ns (TNS -19.30), hold 0.030 ns, slew violations 110, capacitance violations 0
+    eco edits: 598 cells new or resized, 0 removed, wires of 36432 nets destroyed
+    eco after:    setup -1.636 ns (TNS -78.67), hold 0.011 ns, slew violations 122, capacitance violations 0
+
+The route took 25,100, 11,403, 10,656, 812, 107, 13, 4, 4 and 0
+violations, with 65 nets over the antenna ratio.
+
+====================  ============  ================  ==================
+extraction, sign-off  second route  setup in scope    wires destroyed
+capacitance                         (a1de6e1)         first (f034c95)
+====================  ============  ================  ==================
+setup WNS             -1.825 ns     -2.447 ns         -1.636 ns
+setup TNS             -176.86 ns    -218.08 ns        -78.67 ns
+hold WNS              -0.221 ns     +0.007 ns         +0.011 ns
+slew violations       523           156               122
+router violations     0             3                 0
+antenna nets          0             69                65
+====================  ============  ================  ==================
+
+The reroute still costs 0.58 ns of the repair, against 1.64 ns before, and
+the result is better than the second route on every figure but the
+antennas. It was not finished, given views or put through the partition's
+sign-off run within the session, so the second route stays the database
+of record; the antenna nets are the ECO's open item.

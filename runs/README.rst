@@ -363,3 +363,12 @@ diagnosis and the fix.
      - 34 (sign-off's count)
      - -
      - ``2026-12-21_top_screened_route``
+   * - idwt, f034c95 (ECO, wires destroyed before the incremental route)
+     - ECO repaired on the extraction; detailed route clean, extracted
+     - -1.052; -1.636
+     - -19.3; -78.7
+     - +0.030; +0.011
+     - -
+     - 0
+     - -
+     - ``2026-12-20_idwt_eco``
