@@ -250,8 +250,8 @@ Wires destroyed first (flow commit f034c95)
 
 The incremental global route of the ECO started while every old wire was
 still in the database, and counted the wires as obstructions: replayed on
-the second route, the grid had 698,352 of its tracks left against 1,001,914
-in the flow's own global route (Metal2 80,787 against 183,913). The nets the
+the second route, the global router's total resource was 698,352 against
+1,001,914 in the flow's own global route (Metal2 80,787 against 183,913). The nets the
 ECO touched were routed round the row store's macro stack on that grid
 (``even_sat[1]`` from 1,009 um to 1,830 um, after a pin swap had made it
 dirty), while the 35,466 untouched nets kept their guides exactly. The ECO
