@@ -62,9 +62,16 @@ pins. The flow then put the fillers in again and wrote the final database
 and GDS (``doc/vdec_top_routed.png``). The router's antenna check found
 634 nets over the ratio, since the top skips antenna repair.
 
-A second continuation of 30 passes was started and stopped during its pin
-access, to give the sign-off run the cores, so whether the last 33
-violations clear with more passes is not known.
+A second continuation of 30 passes, started and stopped during its pin
+access to give the sign-off run the cores, was run again after the
+sign-off run at 10 threads. It read 34 violations on the continued
+database and ended at 11 after about 30 minutes, falling by about one a
+pass::
+
+    34 34 34 34 30 30 28 28 24 24 23 23 20 20 20 20 17 17 17 16 16 16 16 16 19 15 15 11 11 11
+
+That database was not put through the fillers, the final stage or
+sign-off, so every figure below is from the layout with 33.
 
 Sign-off
 --------
