@@ -78,7 +78,10 @@ Sign-off
 
 ``signoff run signoff/vdec_top.toml`` ran on this layout with every check
 but the DRC (``--only``, 8 threads, 55 minutes), and with the DRC alone in a
-run of its own. The first run's verdict and the lines behind the open
+run of its own (4 threads). The DRC run gave no verdict: its deck parts run
+one thread each on the 432 MB flattened GDS, three of them had ended after
+1.5 hours with no marker, and the others were still running when the
+session's time ran out. The first run's verdict and the lines behind the open
 items::
 
     SIGNOFF FAIL vdec_top (not signed off): 22 passed; failed: levels; open: routing,
