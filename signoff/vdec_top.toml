@@ -1,6 +1,6 @@
 include = "signoff/vdec_top.limits.toml"
 design = "design.json"
-patience = 4
+patience = 12
 
 [files]
 synth = "build/flow/vdec_top/results/1_2_yosys.v"
