@@ -118,6 +118,14 @@ if {!$reroute_all} {
 # same even_sat[1]) carried the worst path after the reroute
 set ::env(SKIP_PIN_SWAP) 1
 
+# Repeaters on tree nets that run far to a cluster of loads
+# (flow/scripts/clock_repeaters.tcl), where VDEC_ECO_CLOCK_REPEATERS gives
+# the distance in microns; the new cells are legalized with the others
+if {[env_var_exists_and_non_empty VDEC_ECO_CLOCK_REPEATERS]} {
+  source [file join [file dirname [info script]] clock_repeaters.tcl]
+  ::vdec_clock_repeaters $::env(VDEC_ECO_CLOCK_REPEATERS)
+}
+
 repair_design_helper
 
 # New nets have no extracted parasitics, so repair_design sized their

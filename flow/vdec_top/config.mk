@@ -121,6 +121,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # within a session (top full route run record: 3,326 violations after eight
 # passes, 3.5 hours at 8 threads). What is left is listed by the checks.
 export DETAILED_ROUTE_END_ITERATION = 10
+# The ECO gives repeaters to tree nets that run more than 700 um to a
+# cluster of loads (flow/scripts/clock_repeaters.tcl)
+export VDEC_ECO_CLOCK_REPEATERS = 700
 
 # Clock tree and repair
 # The SRAM clock pins leave the clock net before the tree and hang on an
