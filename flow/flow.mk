@@ -157,12 +157,27 @@ top-route-continue: top-route
 	  touch $$R/route_continue.done; \
 	fi
 
-top-final: top-route-continue
-	$(call orfs,vdec_top) do-finish do-gds
+# The top's ECO on the continued route: transition, capacitance, setup and
+# hold repaired on the extracted database, repeaters on long tree nets, every
+# signal wire routed again along the kept guides (flow/scripts/eco.tcl), then
+# TOP_ECO_CONTINUE_ITERATIONS more passes from the ECO's router database
+# with the fillers put in, written as 5_route.odb for the final stage.
+# Redone when the fill stage's database is newer than the mark; the ECO
+# leaves 5_3_fillcell.odb as it was.
+TOP_ECO_CONTINUE_ITERATIONS ?= 30
+top-eco: top-route-continue
+	R=$(FLOW_WORK)/vdec_top/results; \
+	if [ ! -f $$R/eco.done ] || [ $$R/5_3_fillcell.odb -nt $$R/eco.done ]; then \
+	  rm -f $$R/eco.done; \
+	  $(call orfs,vdec_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	  $(call orfs,vdec_top) VDEC_ROUTE_CONTINUE_ITERATIONS=$(TOP_ECO_CONTINUE_ITERATIONS) \
+	    VDEC_ROUTE_CONTINUE_IN=5_4_eco_drt.odb VDEC_ROUTE_CONTINUE_OUT=5_route.odb VDEC_ROUTE_CONTINUE_FILL=1 \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl RUN_LOG_NAME_STEM=5_4_eco_continue || exit 1; \
+	  touch $$R/eco.done; \
+	fi
 
-top-eco:
-	$(call orfs,vdec_top) route
-	$(call eco,vdec_top)
+top-final: top-eco
+	$(call orfs,vdec_top) do-finish do-gds
 
 # The viewer leaves out cells smaller than a few pixels, so the top needs the wider picture
 TOP_REPORT_STAGE ?= 3_6_place_repair_timing

@@ -156,13 +156,17 @@ if {$scope eq "all"} {
 repair_timing_helper -hold
 eco_figures repaired
 
-# Legalize the new and resized cells only
+# Legalize the new and resized cells. Where only the changed nets are
+# routed again, every other cell is locked so that its wires stay valid.
+# Where every wire is routed again (guides, all), the legalizer may move
+# neighbours too: locked, the top's new buffers were moved up to 600 um
+# (76,110 um for 1,283 cells) from crowded spots.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+    if {$reroute eq "changed"} { $inst setPlacementStatus LOCKED }
   } else {
     lappend changed $inst
   }
@@ -259,9 +263,23 @@ if {$reroute_all} {
 # refused the new guides as congested (DRT-0352), which lost the whole ECO.
 # What is left after the detailed route is reported, not repaired.
 if {![info exists ::env(VDEC_ECO_ANTENNAS)] || $::env(VDEC_ECO_ANTENNAS)} {
+  # The repair legalizes its diodes itself, outside the Tcl legalizer that
+  # joins cells to their fences, so a diode beside a fenced cell had no
+  # place to go and the repair stopped (DPL-0036 on five diodes at the top).
+  # The fences admit other cells during the repair, and take in the diodes
+  # that stand inside them afterwards.
+  set fence_regions {}
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      $region setRegionType INCLUSIVE
+      lappend fence_regions $region
+    }
+  }
   if {[catch {repair_antennas -iterations 5} message]} {
     utl::warn FLW 781 "ECO antenna repair on the global route stopped: $message"
   }
+  foreach region $fence_regions { $region setRegionType EXCLUSIVE }
+  if {[llength $fence_regions] > 0} { ::vdec_join_fences }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
 }
 
