@@ -282,3 +282,39 @@ the result is better than the second route on every figure but the
 antennas. It was not finished, given views or put through the partition's
 sign-off run within the session, so the second route stays the database
 of record; the antenna nets are the ECO's open item.
+
+Sign-off run on the wires-first ECO
+-----------------------------------
+
+The ECO of f034c95 (antenna repair off, ``VDEC_ECO_ANTENNAS = 0``), finished
+to GDS in its own folder, went through the partition's whole sign-off run
+(``signoff run signoff/vdec_idwt.toml -D layout=build/flow/idwt_eco_all2/results
+--out build/signoff/idwt_eco2 -j 4``, 51 minutes, commit 22b21a7). Verdict
+FAIL: 22 checks pass; failed routing, antenna, drc and record; open slack,
+clocks and electrical. Against the run of record on the second route:
+
+=====================  ========================  ========================
+sign-off figure        second route (record)     ECO, wires first
+=====================  ========================  ========================
+setup                  -1.824 ns, 275 endpoints  -1.636 ns, 223 endpoints
+output setup           -0.841 ns                 -0.208 ns
+recovery               -0.164 ns                 -0.061 ns
+hold (worst corner)    -0.166 ns                 +0.021 ns (met)
+slew pins, slow        523                       122
+capacitance pins       3                         0
+port skew              0.762 ns                  0.752 ns
+clock slew, typical    403 ps, 104 pins          329 ps, 105 pins
+antenna nets           0                         65
+routing: Metal2 area   0                         8,167
+drc: M2.d, M2.b        0, 0                      27,031, 3
+=====================  ========================  ========================
+
+The router had reported no violation, yet sign-off's routing check and the
+kit's deck found Metal2 minimum-area errors by the thousand. The cause is
+in the ECO script: it extracted the parasitics before writing its
+database, and the extraction drops the router's patch wires (sign-off's
+own note: "no wire has a patch: extract_parasitics drops them, so write the
+database and the DEF before it"). The ECO now writes its database before
+the extraction, and the router's database (``5_4_eco_drt.odb``, written
+before any extraction) keeps the patches. The three M2.b spacing errors
+have not been traced.
