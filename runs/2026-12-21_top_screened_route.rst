@@ -128,3 +128,26 @@ is on long fanout nets of the BIST mask. A transition and timing ECO on
 this database is the next step. ``levels`` fails because the partition's
 last whole sign-off run judged an ECO trial's GDS, not the second route's;
 a whole run of the partition was started on it.
+
+DRC
+---
+
+The DRC ran again on the same GDS in a run of its own
+(``signoff run signoff/vdec_top.toml --only drc --out build/signoff/top_drc
+-j 7``, commit 8909c27, with the top's patience raised from 4 to 12 so that
+no deck part is cut short). It took 2 h 7 min: 36 minutes to flatten the
+layout with the partition into the checked GDS, then the deck parts at up
+to seven at a time (the slowest, ``extra0``, 87 minutes), beside the ECO
+runs below. Verdict for the check: open, one error::
+
+    OPEN  drc          3 of 4 items passed, 7595 s
+            fail rule/TM1.b: 1 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 μm.'
+              at (1563.97, 1238.08) in vdec_top
+            note: black boxes, not checked inside: vdec_idwt (passed in build/signoff/idwt/report.json)
+            note: density was not checked
+
+The one error is the router's own TopMetal1 spacing violation, inside the
+short region over the second pair's lower macro (routing row). Every other
+rule of the kit's decks passes on the top. With this run, every check of
+the top's sign-off has run on the screened route: the whole run above
+without the DRC, and the DRC here.
