@@ -2,10 +2,15 @@ include = "signoff/vdec_top.limits.toml"
 design = "design.json"
 patience = 12
 
+# The layout under judgement: the flow's final folder, or another folder of
+# the same synthesis (a continued route's or an ECO's) with -D layout=FOLDER
+[vars]
+layout = "build/flow/vdec_top/results"
+
 [files]
 synth = "build/flow/vdec_top/results/1_2_yosys.v"
-odb = "build/flow/vdec_top/results/6_final.odb"
-gds = "build/flow/vdec_top/results/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

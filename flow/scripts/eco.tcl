@@ -88,7 +88,7 @@ foreach net [$block getNets] {
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} { source $::env(FASTROUTE_TCL) }
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
 set reroute [expr {[info exists ::env(VDEC_ECO_REROUTE)] ? $::env(VDEC_ECO_REROUTE) : "guides"}]
-if {$reroute ni {changed guides all}} {
+if {$reroute ni {changed kept guides all}} {
   utl::error FLW 784 "Unknown VDEC_ECO_REROUTE $reroute"
 }
 set reroute_all [expr {$reroute eq "all"}]
@@ -166,7 +166,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {$reroute eq "changed"} { $inst setPlacementStatus LOCKED }
+    if {$reroute in {changed kept}} { $inst setPlacementStatus LOCKED }
   } else {
     lappend changed $inst
   }
@@ -229,8 +229,12 @@ foreach name [dict keys $before] {
 # every net (all) changed the parasitics enough to undo the repair. So by
 # default (guides) every signal wire is destroyed and the router follows the
 # guides of the incremental global route, where untouched nets keep their
-# old global routes (partition ECO run record).
-if {$reroute ne "changed"} {
+# old global routes (partition ECO run record). At the top that reroute of
+# 75,171 nets began with 102,824 violations, twice the flow's own route, and
+# would not have ended within a session; kept lets untouched cells and
+# wires stay, destroys only the wires of the changed nets and leaves every
+# guide as the incremental global route wrote it (top ECO run record).
+if {$reroute ni {changed kept}} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     dict set dirty [$net getName] $net
@@ -288,6 +292,10 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$drt_args
+# Diodes that the antenna repair left on top of other cells go, so that the
+# router's database is legal (flow/scripts/eco_diodes.tcl)
+source [file join [file dirname [info script]] eco_diodes.tcl]
+::vdec_drop_illegal_diodes $::env(REPORTS_DIR)/eco_placement.json
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_drt.odb
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
@@ -295,6 +303,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before the extraction, which drops the router's
+# patch wires: the partition's ECO written after it had 27,031 Metal2 area
+# errors (M2.d) at sign-off where the router had reported none
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract after
 eco_figures after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
