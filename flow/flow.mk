@@ -142,24 +142,29 @@ top-route:
 	$(call orfs,vdec_top) TNS_END_PERCENT=10 route
 
 # The top's route stops after DETAILED_ROUTE_END_ITERATION passes and goes
-# on from its own database (flow/scripts/route_continue.tcl), then the
-# fillers go in again. Redone when the router's database is newer than the
-# mark.
-TOP_CONTINUE_ITERATIONS ?= 20
+# on from its own database (flow/scripts/route_continue.tcl) in rounds of
+# TOP_CONTINUE_ROUNDS passes, each from the last one's database, then the
+# fillers go in again. The rounds are those the database of record took
+# (top screened route run record): the router's passes depend on where a
+# round starts, so one round of 110 would not give the same wires. Redone
+# when the router's database is newer than the mark.
+TOP_CONTINUE_ROUNDS ?= 20 30 60
 top-route-continue: top-route
 	R=$(FLOW_WORK)/vdec_top/results; \
 	if [ ! -f $$R/route_continue.done ] || [ $$R/5_2_route.odb -nt $$R/route_continue.done ]; then \
 	  rm -f $$R/route_continue.done; \
-	  $(call orfs,vdec_top) VDEC_ROUTE_CONTINUE_ITERATIONS=$(TOP_CONTINUE_ITERATIONS) \
-	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue || exit 1; \
-	  mv $$R/5_2_route_continued.odb $$R/5_2_route.odb; \
+	  for passes in $(TOP_CONTINUE_ROUNDS); do \
+	    $(call orfs,vdec_top) VDEC_ROUTE_CONTINUE_ITERATIONS=$$passes \
+	      run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue_$$passes || exit 1; \
+	    mv $$R/5_2_route_continued.odb $$R/5_2_route.odb; \
+	  done; \
 	  $(call orfs,vdec_top) do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
 	  touch $$R/route_continue.done; \
 	fi
 
 # The top's ECO on the continued route: transition, capacitance, setup and
-# hold repaired on the extracted database, repeaters on long tree nets, every
-# signal wire routed again along the kept guides (flow/scripts/eco.tcl), then
+# hold repaired on the extracted database, repeaters on long tree nets, the
+# changed nets routed again among the kept wires (flow/scripts/eco.tcl), then
 # TOP_ECO_CONTINUE_ITERATIONS more passes from the ECO's router database
 # with the fillers put in, written as 5_route.odb for the final stage.
 # Redone when the fill stage's database is newer than the mark; the ECO
