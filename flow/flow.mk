@@ -162,13 +162,14 @@ top-route-continue: top-route
 	  touch $$R/route_continue.done; \
 	fi
 
-# The top's ECO on the continued route: transition, capacitance, setup and
-# hold repaired on the extracted database, repeaters on long tree nets, the
-# changed nets routed again among the kept wires (flow/scripts/eco.tcl), then
-# TOP_ECO_CONTINUE_ITERATIONS more passes from the ECO's router database
-# with the fillers put in, written as 5_route.odb for the final stage.
-# Redone when the fill stage's database is newer than the mark; the ECO
-# leaves 5_3_fillcell.odb as it was.
+# The top's ECO on the continued route (flow/scripts/eco.tcl): transition,
+# capacitance, setup and hold repaired on the extracted database and
+# repeaters on long tree nets, then TOP_ECO_CONTINUE_ITERATIONS more passes
+# from the ECO's router database with the fillers put in, written as
+# 5_route.odb. It is not part of the final stage: neither of its routes
+# ended within a session at the top (every wire again: 102,824 violations
+# after the first pass; kept wires: 372,343 by 30% of it; top ECO run
+# record). Redone when the fill stage's database is newer than the mark.
 TOP_ECO_CONTINUE_ITERATIONS ?= 30
 top-eco: top-route-continue
 	R=$(FLOW_WORK)/vdec_top/results; \
@@ -181,7 +182,7 @@ top-eco: top-route-continue
 	  touch $$R/eco.done; \
 	fi
 
-top-final: top-eco
+top-final: top-route-continue
 	$(call orfs,vdec_top) do-finish do-gds
 
 # The viewer leaves out cells smaller than a few pixels, so the top needs the wider picture

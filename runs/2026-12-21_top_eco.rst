@@ -104,3 +104,18 @@ global route. Antenna repair is off in this form (``VDEC_ECO_ANTENNAS =
 0``), since its jumpers would move kept nets. Run at 6 threads from the
 third continuation's database (2 shorts): the same repair as above, 1,284
 cells new or resized, and the wires of 6,798 nets destroyed.
+
+The incremental global route of the changed nets took 17 minutes, and
+the router's first pass read the kept wires: it stood at 0 violations at
+10% and 20% of the design after 12 minutes, then at 372,343 by 30%. It was
+stopped there. Where the router meets kept nets with guides in a region
+it routes them again over their own wires, as in the partition's first
+ECO trials (515,609 violations); which regions set it off was not traced.
+
+So neither form of the ECO's route ends within a session at the top, and
+the ECO is not part of the top's final stage (``make top-eco`` stays a
+target of its own). The route of record stays the continued one, with
+no post-route repair. What is left to try: the router on the changed nets
+alone with every other net's guides removed but its wires kept, or an ECO
+small enough (the hold and transition scope) that a full reroute of the
+touched region only is needed.

@@ -124,11 +124,6 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # The ECO gives repeaters to tree nets that run more than 700 um to a
 # cluster of loads (flow/scripts/clock_repeaters.tcl)
 export VDEC_ECO_CLOCK_REPEATERS = 700
-# The ECO keeps unchanged cells and wires and routes only the changed nets:
-# a full reroute of the top began at twice the flow's own violations, and
-# antenna repair's jumpers would move kept nets (top ECO run record)
-export VDEC_ECO_REROUTE = kept
-export VDEC_ECO_ANTENNAS = 0
 
 # Clock tree and repair
 # The SRAM clock pins leave the clock net before the tree and hang on an
