@@ -372,3 +372,48 @@ diagnosis and the fix.
      - 0
      - -
      - ``2026-12-20_idwt_eco``
+   * - top, 5bb7ed4 + 23b2f55, DRC run of its own (8909c27)
+     - sign-off's DRC on the screened route's GDS: one TM1.b error
+     - -
+     - -
+     - -
+     - -
+     - 1 (kit's decks)
+     - -
+     - ``2026-12-21_top_screened_route``
+   * - top, third route round (60 passes, 1a99f90)
+     - route continued, finished to GDS, sign-off's layout checks
+     - -2.195
+     - -239.3
+     - -0.214
+     - -
+     - 2
+     - -
+     - ``2026-12-21_top_eco``
+   * - top, ECO, every wire routed again (57b7650)
+     - ECO repaired on the extraction; first route passes, stopped
+     - -0.288 (before route)
+     - -0.56
+     - +0.030
+     - -
+     - 102,824 after pass 0
+     - -
+     - ``2026-12-21_top_eco``
+   * - top, ECO, kept wires (205bf54)
+     - ECO repaired; first route pass, stopped at 30%
+     - -0.288 (before route)
+     - -0.56
+     - +0.030
+     - -
+     - 372,343 at 30%
+     - -
+     - ``2026-12-21_top_eco``
+   * - idwt, f034c95 ECO, whole sign-off run (22b21a7)
+     - sign-off on the ECO's GDS
+     - -1.636
+     - -74.96
+     - +0.021
+     - -
+     - 27,031 M2.d (patches lost)
+     - -
+     - ``2026-12-20_idwt_eco``
