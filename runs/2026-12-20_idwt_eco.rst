@@ -318,3 +318,56 @@ database and the DEF before it"). The ECO now writes its database before
 the extraction, and the router's database (``5_4_eco_drt.odb``, written
 before any extraction) keeps the patches. The three M2.b spacing errors
 have not been traced.
+
+ECO on the fixed script, antenna repair on
+------------------------------------------
+
+The ECO ran again on the second route with the script of 205bf54 (its
+database written before the extraction, diodes the repair cannot
+legalize removed, the legalizer free to move neighbours when every wire
+is routed again), antenna repair on its global route switched on
+(``VDEC_ECO_ANTENNAS=1`` on the command line; the partition's config
+keeps it off), at 4 threads beside the top's runs, about 2.5 hours::
+
+    eco repaired: setup -1.052 ns (TNS -19.30), hold 0.030 ns, slew violations 110, capacitance violations 0
+    eco edits: 598 cells new or resized, 0 removed, wires of 36432 nets destroyed
+    [INFO GRT-0012] Found 1 antenna violations.
+    [INFO GRT-0302] Inserted 1 jumpers for 1 nets.
+    eco after: setup -1.301 ns (TNS -74.87), hold 0.012 ns, slew violations 133, capacitance violations 0
+
+The route took 28,058, 13,147, 12,526, 989, 274, 158, 52, 22, 13 and then
+0 violations. The antenna check on the global route found one net, the
+checks after the detailed route 55. Finished to GDS in its own folder and
+put through the partition's whole sign-off run
+(``-D layout=build/flow/idwt_eco4/results --out build/signoff/idwt_eco4
+-j 4``)::
+
+    SIGNOFF FAIL vdec_idwt (not signed off): 24 passed; failed: antenna, record;
+      open: slack, clocks, electrical
+
+=====================  ========================  ========================
+sign-off figure        second route (record)     ECO, fixed script
+=====================  ========================  ========================
+setup                  -1.824 ns, 275 endpoints  -1.301 ns, 233 endpoints
+output setup           -0.841 ns                 -0.290 ns
+recovery               -0.164 ns                 met
+hold (worst corner)    -0.166 ns                 +0.016 ns (met)
+slew pins, slow        523                       133
+capacitance pins       3                         0
+port skew              0.762 ns                  0.785 ns
+clock slew, typical    403 ps, 104 pins          364 ps, 106 pins
+antenna nets           0                         55
+routing, DRC, LVS      pass                      pass
+=====================  ========================  ========================
+
+Routing and the kit's DRC pass again, so the patch wires were the whole
+cause of the Metal2 area errors. The worst setup path is the one of the
+second route's analysis (``u_rowstore/pair_q[1]`` to
+``u_vlift/stage3_sat``). The antenna nets sit mostly on the output
+buffers' inputs on Metal3 (``net1562`` at ``output1564/A``, ratio 430),
+nets that the global route's estimate did not count. The result is
+better than the second route on every figure but the antennas and port
+skew; it is not the database of record, since it fails a check that the
+second route passes and the top's views and runs would change with it.
+The next step is an antenna repair after its detailed route (the
+flow's own repair-and-route loop) in the same session.

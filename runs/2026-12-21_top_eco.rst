@@ -119,3 +119,17 @@ no post-route repair. What is left to try: the router on the changed nets
 alone with every other net's guides removed but its wires kept, or an ECO
 small enough (the hold and transition scope) that a full reroute of the
 touched region only is needed.
+
+The last two shorts
+-------------------
+
+The two nets of the last shorts (``fanout_net_4247`` and ``net5638``)
+lost their wires and the router ran 60 passes on the continued database
+at 8 threads (``build/flow/vdec_top_fix2``, a probe script, not in the
+flow); no guide of either net is on Metal5 at the short points, so their
+guides were left as they were. The first pass ended at 10 violations and
+the route settled at 2 again, the same two nets shorted to ``VDD`` on
+Metal5 at x = 1,541 and 1,559 um, y = 1,260 um, a few microns from where
+they were. The router does not find another way past the macro's supply
+there; a guide or a blockage that keeps these nets off Metal5 over that
+macro is the next thing to try.
