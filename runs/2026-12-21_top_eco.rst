@@ -13,7 +13,7 @@ Third continuation
 
 ``flow/scripts/route_continue.tcl`` ran 60 more passes at 8 threads on the
 second continuation's database (11 violations). The router stopped after
-46 passes with 2 left, 35 minutes in all, ten of them pin access::
+46 passes with 2 left, 31 minutes in all, about ten of them pin access::
 
     11 (13 passes) 10 (9 passes) 5 5 5 2 ... 2
 
@@ -71,8 +71,8 @@ Three faults showed in this form:
   and leave the placement legal).
 * Every one of 75,171 signal wires was destroyed and routed again along
   the incremental global route's guides: the router's first pass ended
-  at 102,824 violations (the flow's own first pass had 53,269) and its
-  second was at 92,626 after 28 minutes. At that rate the route would not
+  at 102,824 violations (the flow's own first pass had 53,269), and its
+  second stood at 92,626 when 60% done, 28 minutes in. At that rate the route would not
   have ended within the session, and it was stopped.
 
 Clock repeaters
