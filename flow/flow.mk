@@ -84,8 +84,18 @@ idwt-route:
 # of it: it routes the whole level again, and on the partition the new route
 # undid its repair (setup -1.117 to -1.242 ns, hold -0.169 to -0.536 ns,
 # partition ECO run record).
+# The finish targets run whatever their inputs' dates, so a mark keeps a
+# second call (make signoff resumed in a later session) from writing new
+# views, which the top's synthesis would take as changed sources.
+final = R=$(FLOW_WORK)/$(1)/results; \
+	if [ ! -f $$R/final.done ] || [ $$R/5_route.odb -nt $$R/final.done ]; then \
+	  rm -f $$R/final.done; \
+	  $(call orfs,$(1)) do-finish do-gds || exit 1; \
+	  touch $$R/final.done; \
+	fi
+
 idwt-final: idwt-route
-	$(call orfs,vdec_idwt) do-finish do-gds
+	$(call final,vdec_idwt)
 
 # The ECO is redone when the router's database is newer than its mark
 eco = R=$(FLOW_WORK)/$(1)/results; \
@@ -106,16 +116,22 @@ idwt-eco:
 IDWT_RESULTS = $(FLOW_WORK)/vdec_idwt/results
 IDWT_VIEW_SOURCE ?= 6_final
 IDWT_VIEWS = $(firstword $(subst _, ,$(IDWT_VIEW_SOURCE)))_views
+# Redone when the source database is newer than the views' mark.
+IDWT_VIEWS_MARK = $(IDWT_RESULTS)/$(IDWT_VIEWS).done
 idwt-abstract:
-	cp $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).odb $(IDWT_RESULTS)/$(IDWT_VIEWS).odb
-	grep -v '^set_driving_cell' $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).sdc > $(IDWT_RESULTS)/$(IDWT_VIEWS).sdc
-	rm -f $(IDWT_RESULTS)/$(IDWT_VIEWS).spef
-	if [ -f $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).spef ]; then \
-	  cp $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).spef $(IDWT_RESULTS)/$(IDWT_VIEWS).spef; fi
-	for corner in slow fast typ; do \
-	  $(call orfs,vdec_idwt) ABSTRACT_SOURCE=$(IDWT_VIEWS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  sed -i "1s/^library (vdec_idwt)/library (vdec_idwt_$$corner)/" $(IDWT_RESULTS)/vdec_idwt_$$corner.lib; \
-	done
+	if [ ! -f $(IDWT_VIEWS_MARK) ] || [ $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).odb -nt $(IDWT_VIEWS_MARK) ]; then \
+	  rm -f $(IDWT_VIEWS_MARK); \
+	  cp $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).odb $(IDWT_RESULTS)/$(IDWT_VIEWS).odb || exit 1; \
+	  grep -v '^set_driving_cell' $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).sdc > $(IDWT_RESULTS)/$(IDWT_VIEWS).sdc || exit 1; \
+	  rm -f $(IDWT_RESULTS)/$(IDWT_VIEWS).spef; \
+	  if [ -f $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).spef ]; then \
+	    cp $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).spef $(IDWT_RESULTS)/$(IDWT_VIEWS).spef; fi; \
+	  for corner in slow fast typ; do \
+	    $(call orfs,vdec_idwt) ABSTRACT_SOURCE=$(IDWT_VIEWS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	    sed -i "1s/^library (vdec_idwt)/library (vdec_idwt_$$corner)/" $(IDWT_RESULTS)/vdec_idwt_$$corner.lib; \
+	  done; \
+	  touch $(IDWT_VIEWS_MARK); \
+	fi
 
 top-synth:
 	$(call orfs,vdec_top) synth
@@ -147,16 +163,21 @@ top-route:
 # fillers go in again. The rounds are those the database of record took
 # (top screened route run record): the router's passes depend on where a
 # round starts, so one round of 110 would not give the same wires. Redone
-# when the router's database is newer than the mark.
+# when the router's database is newer than the mark; a round whose own mark
+# is newer than the database it left is not run again, so that a call cut
+# off between rounds goes on from the last round that ended.
 TOP_CONTINUE_ROUNDS ?= 20 30 60
 top-route-continue: top-route
 	R=$(FLOW_WORK)/vdec_top/results; \
 	if [ ! -f $$R/route_continue.done ] || [ $$R/5_2_route.odb -nt $$R/route_continue.done ]; then \
-	  rm -f $$R/route_continue.done; \
+	  rm -f $$R/route_continue.done; round=0; \
 	  for passes in $(TOP_CONTINUE_ROUNDS); do \
+	    round=$$((round + 1)); mark=$$R/route_continue_$$round.done; \
+	    if [ -f $$mark ] && [ ! $$R/5_2_route.odb -nt $$mark ]; then continue; fi; \
 	    $(call orfs,vdec_top) VDEC_ROUTE_CONTINUE_ITERATIONS=$$passes \
 	      run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue_$$passes || exit 1; \
 	    mv $$R/5_2_route_continued.odb $$R/5_2_route.odb; \
+	    touch $$mark; \
 	  done; \
 	  $(call orfs,vdec_top) do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
 	  touch $$R/route_continue.done; \
@@ -183,7 +204,7 @@ top-eco: top-route-continue
 	fi
 
 top-final: top-route-continue
-	$(call orfs,vdec_top) do-finish do-gds
+	$(call final,vdec_top)
 
 # The viewer leaves out cells smaller than a few pixels, so the top needs the wider picture
 TOP_REPORT_STAGE ?= 3_6_place_repair_timing

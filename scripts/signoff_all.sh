@@ -6,6 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 cores=${FLOW_CORES:-8}
+idwt_jobs=${IDWT_SIGNOFF_JOBS:-4}
 out=${SIGNOFF_OUT:-build/signoff}
 mkdir -p "$out/logs"
 summary=$out/summary.txt
@@ -31,11 +32,17 @@ git rev-parse HEAD | sed 's/^/commit /' | tee -a "$summary"
 step idwt-flow make rtl-snapshot idwt-synth idwt-route idwt-final FLOW_CORES="$cores"
 step idwt-views make idwt-abstract FLOW_CORES="$cores"
 
+# The partition's sign-off run goes beside the top's flow, which only reads
+# the partition's views and GDS; its summary line is written when it ends.
+# The top's levels check reads the partition's report, so the top's run waits.
+step signoff-idwt signoff run signoff/vdec_idwt.toml --out "$out/idwt" -j "$idwt_jobs" &
+idwt_pid=$!
+
 # Top, on the partition's final views
 step top-flow make top-synth top-route top-final FLOW_CORES="$cores"
+wait "$idwt_pid"
 
-# Sign-off command
-step signoff-idwt signoff run signoff/vdec_idwt.toml --out "$out/idwt" -j "$cores"
+# Sign-off command at the top
 step signoff-top signoff run signoff/vdec_top.toml --out "$out/top" -j "$cores"
 
 # Own checks, each with its deliberately spoilt input
@@ -50,6 +57,7 @@ step hold-area-bad make hold-area-bad
 step outline make outline
 step outline-bad make outline-bad
 
+grep -q '^[^ ]* *FAIL ' "$summary" && failed=1
 [ "$failed" = 0 ] && echo "make signoff: every step passed" | tee -a "$summary" \
   || echo "make signoff: some steps failed, see $summary" | tee -a "$summary"
 exit "$failed"
