@@ -79,11 +79,13 @@ idwt-grt:
 idwt-route:
 	$(call orfs,vdec_idwt) TNS_END_PERCENT=10 route
 
-# Metal fill stage, final report with extraction, GDS, from the router's
-# database. The ECO stage (flow/scripts/eco.tcl, make idwt-eco) is not part
-# of it: it routes the whole level again, and on the partition the new route
-# undid its repair (setup -1.117 to -1.242 ns, hold -0.169 to -0.536 ns,
-# partition ECO run record).
+# Metal fill stage, final report with extraction, GDS. The partition's final
+# stage runs from the ECO's database (flow/scripts/eco.tcl, then the antenna
+# loop of flow/scripts/eco_antennas.tcl): on the second route the ECO took
+# setup from -1.824 to -1.301 ns, met hold and took the slew pins from 523
+# to 133 in sign-off's whole run, and the antenna loop took its 55 antenna
+# nets to none in four rounds (partition ECO run record). The top's final
+# stage runs from the continued route (make top-eco stays apart).
 # The finish targets run whatever their inputs' dates, so a mark keeps a
 # second call (make signoff resumed in a later session) from writing new
 # views, which the top's synthesis would take as changed sources.
@@ -94,7 +96,7 @@ final = R=$(FLOW_WORK)/$(1)/results; \
 	  touch $$R/final.done; \
 	fi
 
-idwt-final: idwt-route
+idwt-final: idwt-eco
 	$(call final,vdec_idwt)
 
 # The ECO is redone when the router's database is newer than its mark
@@ -102,11 +104,11 @@ eco = R=$(FLOW_WORK)/$(1)/results; \
 	if [ ! -f $$R/eco.done ] || [ $$R/5_3_fillcell.odb -nt $$R/eco.done ]; then \
 	  rm -f $$R/eco.done; \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas || exit 1; \
 	  touch $$R/eco.done; \
 	fi
 
-idwt-eco:
-	$(call orfs,vdec_idwt) route
+idwt-eco: idwt-route
 	$(call eco,vdec_idwt)
 
 # Views for the top, one corner per session, written from an SDC without the

@@ -39,3 +39,11 @@ proc global_route {args} {
   }
   stock_global_route {*}$args
 }
+
+# Legalization inside the stage
+# The repair at global route legalizes with a bare detailed_placement, whose
+# default reach left 18 of the top's new buffers unplaced (DPL-0036); the
+# fences' wrapper gives it VDEC_DPL_ARGS and joins new cells to their fence
+# first (flow/scripts/fences.tcl). Without fences or VDEC_DPL_ARGS, as in the
+# partition, the call is the stock one.
+source [file join [file dirname [info script]] fences.tcl]

@@ -99,8 +99,11 @@ export HOLD_SLACK_MARGIN = 0.03
 export VDEC_SETUP_PASSES = sizing buffering sizing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# ECO on the routed database (flow/scripts/eco.tcl). Its new global route
-# keeps about 80 overflows, and antenna repair on it rerouted 932 nets in an
-# incremental loop that had not ended after 45 minutes, so the ECO leaves
-# antennas to the check (partition ECO run record).
-export VDEC_ECO_ANTENNAS = 0
+# ECO on the routed database (flow/scripts/eco.tcl), with antenna repair on
+# its incremental global route (one net on the second route), then the
+# repair-and-route loop after its detailed route in a session of its own
+# (flow/scripts/eco_antennas.tcl), which took the 55 nets left to none. An
+# earlier form of the ECO, which routed the whole level from a new global
+# route, rerouted 932 nets in its antenna repair without ending after 45
+# minutes (partition ECO run record).
+export VDEC_ECO_ANTENNAS = 1

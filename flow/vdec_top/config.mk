@@ -102,14 +102,18 @@ export SKIP_BUFFER_REMOVAL = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(VDEC_ROOT)/flow/vdec_top/pre_repair.tcl
 
 # Routing resources around the SRAMs and the partition, as in the partition.
-# With the channel fences and the FIFO pair in its corner, the fifth round
-# left 5,237 overflows, at the partition's north-west corner and the mouth
-# of the channel beside it, for the detailed router to take. Repair and
-# antenna repair at global route stay off, since every incremental route
-# reroutes that overflow; the ECO stage repairs on the routed database.
+# Transition, capacitance, setup and hold are repaired on the global route's
+# parasitics. The repair had been off while the global route left 5,237
+# overflows (channel fences, before the strip screen), since every
+# incremental route rerouted them; with the screen the route leaves 435, and
+# the repair took setup from -2.523 to -0.308 ns on the worst tenth of the
+# failing endpoints, met hold with 24 buffers and repaired 407 slew and
+# capacitance nets in 50 minutes at 4 threads, where the route without it
+# read -2.195 ns, hold -0.214 ns and 3,288 slew pins after extraction (top
+# global-route repair run record). Antenna repair at global route stays off.
 export PRE_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/scripts/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # After three router passes (32,591 violations left) the antenna repair's
 # diodes could not be legalized (DPL-0036) and the stage wrote nothing after
