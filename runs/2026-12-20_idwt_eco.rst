@@ -371,3 +371,64 @@ skew; it is not the database of record, since it fails a check that the
 second route passes and the top's views and runs would change with it.
 The next step is an antenna repair after its detailed route (the
 flow's own repair-and-route loop) in the same session.
+
+Antenna loop after the ECO's route
+----------------------------------
+
+The ECO of the fixed script left 55 antenna nets after its detailed route.
+The flow's repair-and-route loop ran on its router database
+(``5_4_eco_drt.odb``) in a session of its own, at 4 threads beside other
+runs, in ``build/flow/idwt_eco4ant``: each round inserts diodes where the
+check finds a net over the ratio and routes again in detail. Loaded afresh,
+the router works from the guides stored with the database, so the
+DRT-0352 stop of the ECO's own session did not recur::
+
+    [INFO ANT-0002] Found 55 net violations.
+    [INFO GRT-0015] Inserted 87 diodes.     route: 1417 125 103 15 15 0 violations
+    [INFO ANT-0002] Found 3 net violations.
+    [INFO GRT-0015] Inserted 11 diodes.     route: 91 12 13 0
+    [INFO ANT-0002] Found 2 net violations.
+    [INFO GRT-0015] Inserted 2 diodes.      route: 29 11 19 0
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO GRT-0015] Inserted 1 diodes.      route: 14 5 6 0
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO FLW-0793] Placement legal: no diode removed
+
+Four rounds took about 1.5 hours (about 20 minutes each).
+The loop is now ``flow/scripts/eco_antennas.tcl``, run after ``eco.tcl``
+in the ECO stage; it was run once on a database with no antenna nets (no
+round, fillers and database written) and once for one round on the third
+round's database (one net; the round routed to 0 violations and left the
+net over the ratio, where the trial's fourth round had cleared it, so a
+round's outcome depends on the thread count).
+
+The result was finished to GDS in its folder and put through the
+partition's whole sign-off run (``-D layout=build/flow/idwt_eco4ant/results
+--out build/signoff/idwt_eco4ant -j 4``, about 40 minutes)::
+
+    PASS  antenna      1 of 1 items passed, 284 s
+    PASS  lvs          10 of 10 items passed, 817 s
+    PASS  routing      6 of 6 items passed, 1985 s
+    OPEN  slack        40 of 42 items passed, 1573 s
+            fail setup/func/slow_1p08V_125C: -1.2922 ns (at least 0), u_rowstore/pair_q[1]$_DFF_PN0_/Q to u_vlift/stage3_sat$_DFF_PN0_/D; 234 of 13154 endpoints miss
+            fail output_setup/func/slow_1p08V_125C: -0.29711 ns (at least 0), u_vlift/u_write_low/read_ptr[0]$_DFFE_PN0P_/Q to vl_wl_wdata[17]; 16 of 441 endpoints miss
+    OPEN  electrical   16 of 19 items passed, 1573 s
+            fail slew/func/slow_1p08V_125C: 142 pins over; worst wire7383/A 1.997 ns (at most 1.2)
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_in[2], scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    OPEN  clocks       7 of 10 items passed, 2208 s
+            fail port_skew/func/slow_1p08V_125C/clk: 0.78541 ns (at most 0.5)
+            fail slew/func/typ_1p20V_25C: 363.86 ps (at most 150), u_vlift/u_write_store/g_entry[0].value[49]$_DFF_PN0_/CLK; 105 of 6253 pins over
+    SIGNOFF FAIL vdec_idwt (not signed off): 25 passed; failed: record; open: slack, clocks, electrical
+
+Every check that the second route passes passes here, the kit's DRC
+included, and hold is met (0.017 ns). The one failure is the record,
+whose row held the second route's figures; it is renewed by a whole run
+with ``--record`` on this layout. The port-buffer failure stood on the
+second route as well (six ports) and had been left out of the pending
+rows: the scan stitch after placement joins the ports straight to the
+chains' first and last flops.
+
+This layout is the partition's database of record from here on, and the
+flow's final stage runs from the ECO and its antenna loop (commit
+7fe443d). The top's runs so far used the second route's views; views of
+this layout have not been written yet.

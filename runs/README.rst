@@ -417,3 +417,30 @@ diagnosis and the fix.
      - 27,031 M2.d (patches lost)
      - -
      - ``2026-12-20_idwt_eco``
+   * - idwt, ECO on the fixed script (205bf54), whole sign-off run
+     - sign-off on the ECO's GDS
+     - -1.301
+     - -69.52
+     - +0.016
+     - -
+     - 0 (55 antenna nets)
+     - -
+     - ``2026-12-20_idwt_eco``
+   * - idwt, same ECO with the antenna loop (7fe443d), whole sign-off run
+     - sign-off on the GDS; database of record
+     - -1.292
+     - -70.03
+     - +0.017
+     - -
+     - 0 (0 antenna nets)
+     - 717,020
+     - ``2026-12-20_idwt_eco``
+   * - top, repair at global route, on the tree of 5bb7ed4 (7fe443d)
+     - global route with repair, estimates
+     - -0.308
+     - -267.5
+     - +0.030
+     - 435 (before the repair)
+     - -
+     - -
+     - ``2026-12-21_top_grt_repair``
