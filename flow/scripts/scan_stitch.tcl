@@ -149,6 +149,27 @@ dict for {chain members} $chains {
   }
 }
 
+# Port buffers
+# The RTL only declares the scan ports, so most have no port buffer, and a
+# port joined straight to a chain's first or last flop fails sign-off's
+# port-buffer check (five ports of the partition, six of the top). A port
+# without one gets a buffer at the port, moved into the core; the
+# legalizer places it later.
+proc port_buffer {block bterm} {
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set name "scan_port_buf_[regsub -all {[\[\]]} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr ::scan_port_buffers
+  return $buffer
+}
+set ::scan_port_buffers 0
+
 # Scan input nets
 proc port_load_net {block name} {
   set bterm [$block findBTerm $name]
@@ -156,6 +177,10 @@ proc port_load_net {block name} {
     utl::error FLW 726 "No port $name for a scan chain"
   }
   set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_port_$name"]
+    $bterm connect $net
+  }
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set load [[lindex $loads 0] getInst]
@@ -163,7 +188,15 @@ proc port_load_net {block name} {
       return [[$load findITerm X] getNet]
     }
   }
-  return $net
+  set buffer [port_buffer $block $bterm]
+  set inner [odb::dbNet_create $block "[$buffer getName]_x"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  return $inner
 }
 
 proc release_tie {inst} {
@@ -184,6 +217,10 @@ proc release_tie {inst} {
 proc drive_port {block name net} {
   set bterm [$block findBTerm $name]
   set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_port_$name"]
+    $bterm connect $port_net
+  }
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -203,11 +240,9 @@ proc drive_port {block name net} {
       release_tie $driver
     }
   }
-  $bterm disconnect
-  $bterm connect $net
-  if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
-    odb::dbNet_destroy $port_net
-  }
+  set buffer [port_buffer $block $bterm]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
 }
 
 # Stitch
@@ -258,3 +293,4 @@ set stream [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $stream [join $chain_lengths "\n"]
 close $stream
 utl::info FLW 725 "Scan lockup latches: $latches"
+utl::info FLW 727 "Scan port buffers added: $::scan_port_buffers"
