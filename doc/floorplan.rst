@@ -189,7 +189,7 @@ Partition outline and macros
 ----------------------------
 
 The four row-store macros form two facing pairs stacked 96 um from the
-east core edge, with 100 um channels and a 1.92 um gap between the pairs. A word of the row store is spread over macros ``2 * (w & 1)``
+east core edge, with 120 um channels and a 1.92 um gap between the pairs. A word of the row store is spread over macros ``2 * (w & 1)``
 and ``2 * (w & 1) + 1``, so macros 0 and 2 hold bits 31:0 of the even and
 odd words and macros 1 and 3 bits 63:32. The lower channel takes macros 0
 and 2 and the upper channel 1 and 3, so the read mux and the write data of
@@ -202,13 +202,19 @@ there and over the stack (see the partition routing run record).
 
 The stack starts three rows (11.34 um) above the core's lower edge,
 so that the bottom Metal1 rail does not run into the lower macro. The
-stack is ``4 x 219.77 + 2 x 100 + 1.92 = 1,081.0 um`` high. The channels
+stack is ``4 x 219.77 + 2 x 120 + 1.92 = 1,121.0 um`` high. The channels
 were 70 um wide at first, like the top's, and global routing left 186
 overflows at the two mouths of the upper channel, which made every
-incremental route after repair run for over 20 minutes. The lifting
-lanes sit west of it, next to the buffer client pins, and a band of 383 um
-north of the stack holds the control, BIST and queue logic beside the north
-pins.
+incremental route after repair run for over 20 minutes. At 100 um the
+layout of record routed with none, but it was placed before the flow's
+estimates took sign-off's capacitance scale; rebuilt with the scale, the
+placement's repair added about 60 buffers and the global route left 124
+overflows over the ends of the upper channel's macros, and the detailed
+route kept about 300 shorts to the macros' supply pins after 22 passes.
+At 120 um the same rebuild routes globally with none (make signoff run
+record). The lifting lanes sit west of the stack, next to the buffer
+client pins, and a band of 343 um north of the stack holds the control,
+BIST and queue logic beside the north pins.
 
 The outline is sized from the flow's synthesis at ``N_LANES`` = 6 (commit
 3395456, see the lane-count run record): 27,980 cells and 508,576 um2 with

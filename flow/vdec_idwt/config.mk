@@ -77,6 +77,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # extraction read -3.9 ns. The incremental routes after the repair had
 # hung on the 70 um channels' overflow; the 100 um channels route with none.
 export SKIP_INCREMENTAL_REPAIR = 0
+# The detailed route ends after 30 passes, so that a route that does not
+# close still writes its database for the ECO and the checks. The layout of
+# record routed clean in seven; the rebuild on 100 um channels kept about
+# 300 shorts after 22 passes of five to seven minutes each (make signoff run
+# record). The ECO's route and its antenna loop take the same bound.
+export DETAILED_ROUTE_END_ITERATION = 30
 # Antennas are repaired after detailed routing only. The repair at global
 # route ran its incremental routes for over 15 minutes around the channel
 # mouths without ending.

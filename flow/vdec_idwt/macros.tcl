@@ -1,5 +1,8 @@
 # Row-store macro placement
-set channel 100.0
+# Channels of 120 um: at 100 um the rebuild with sign-off's capacitance
+# scale left 124 global-route overflows at the upper channel's mouths and
+# shorts that the detailed route did not clear (make signoff run record).
+set channel 120.0
 set back_gap 1.92
 set site_width 0.48
 set corridor 96.0

@@ -1,0 +1,102 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff`` (``scripts/signoff_all.sh``) rebuilds both levels from
+the committed sources to GDS, runs the sign-off command at both levels and
+then the project's own checks. Its steps add up to more than a session, so
+it runs over sessions from one work folder: a call cut off by a session's
+end goes on from the last stage that ended when it is made again.
+
+Set-up
+------
+
+A fresh clone of the repository in ``/var/cache/vdec-msignoff/main``, with
+no ``build`` folder, so that every stage ran from the committed files.
+Called as ``FLOW_CORES=10 IDWT_SIGNOFF_JOBS=4 make signoff``. The partition's
+sign-off run goes beside the top's flow (four jobs), since the top's flow
+only reads the partition's views and GDS.
+
+Commit 0e64799 made the call resumable: the finish, view and route-round
+stages keep marks, so a second call finds them done and does not write
+new partition views, which the top's synthesis reads as sources and would
+have redone with every stage after it.
+
+First call (0e64799)
+--------------------
+
+Started 17:00. Stage times of the partition::
+
+    1_2_yosys          0:32
+    2_1_floorplan      0:43
+    3_3_place_gp       1:24
+    3_4_place_resized  2:22
+    3_5_place_dp       1:31
+    4_1_cts            8:37
+    5_1_grt           41:37
+
+The rebuild is not the partition's database of record. The stage
+databases' hashes (ORFS's log summary) equal those of record up to global
+placement and part from the resize step on: the layouts of record were
+placed before the flow's wire estimates took sign-off's capacitance scale
+(commit 1b7a51b) and routed after it, so no single commit rebuilds them.
+With the scale, the resize step inserted 4,805 buffers in 856 nets (4,742
+in 802 before) and resized 309 cells (265), and the global route, which
+left no overflow on the layout of record, leaves 124::
+
+    Total          1001914        378109           37.74%             8 /  1 / 124
+
+all of it over the ends of the row store's second and fourth macros
+(x = 425 to 550 and 925 to 1,100 um, y = 650 to 1,025 um), where the
+channel between them meets the macros' edges: the global router, with no
+capacity under Metal5 over the macros, routes through with congestion
+allowed. The detailed route finds the same places: after 20 passes it
+still had about 360 violations, nearly all shorts on Metal4 to ``VDD`` and
+``VSS`` over those macro ends::
+
+    Viol/Layer      Metal4   Via4 Metal5
+    Cut Spacing          0      3      0
+    Metal Spacing        7      0     10
+    Short              384      0     38
+
+The route's violations pass by pass (the layout of record routed clean
+in seven)::
+
+    21617 8822 7940 821 528 510 502 499 453 446 446 444 444 442 418 415
+    415 584 403 367 360 307 302 (23rd pass at 20%)
+
+The later passes took five to seven minutes each, so the router's 64
+passes would not have ended within the session, and the ECO after it
+routes every wire again on the same global route, whose overflow caused
+the shorts. The call was stopped in the 23rd pass (19:50, 2 h 50 min in),
+before any database of the route was written; nothing after the
+partition's route ran. ``build/signoff/summary.txt`` holds only the
+commit line, since the summary is written step by step.
+
+Result of the first call: the committed flow does not rebuild a routable
+partition. The cause is a channel with no margin, not a fault of the
+call, and is worked on before the next call (see the partition's
+channel probes below).
+
+Partition channel probes
+------------------------
+
+Both probes started from the rebuild's synthesis with the committed flow
+and ran to global route without the repair there
+(``SKIP_INCREMENTAL_REPAIR=1``), at 7 threads each, side by side:
+
+=======================  =====================  ==========================
+probe                    global route overflow  setup after the tree
+=======================  =====================  ==========================
+rebuild, 100 um, 0.70    124                    -0.107 ns, 26 endpoints
+100 um, density 0.65     126                    not read
+120 um channels, 0.70    0 (57 s)               -0.329 ns, 1 endpoint
+=======================  =====================  ==========================
+
+A lower placement density spreads the cells but leaves the channel's
+mouths as full. Channels of 120 um take the overflow to none, and the
+global route ends in 57 seconds instead of 315. The worst path after the
+tree is later (``ev_sat``, one endpoint) with the row store 40 um taller;
+the repair at global route and the ECO follow it. The stack is 1,121.0 um
+high and the band north of it 343 um (floorplan document). The partition's
+route is also bounded at 30 passes now, so that a route that does not
+close writes its database.
