@@ -432,3 +432,9 @@ This layout is the partition's database of record from here on, and the
 flow's final stage runs from the ECO and its antenna loop (commit
 7fe443d). The top's runs so far used the second route's views; views of
 this layout have not been written yet.
+
+The record row was renewed by a whole run with ``--record`` on the same
+layout (``--out build/signoff/idwt_rec -j 4``), which ended
+``SIGNOFF OPEN vdec_idwt (not signed off): 25 passed; open: slack, clocks,
+electrical``: setup -1.292 ns, hold 0.017 ns, 39.95 mW, 717,016 um2 of
+cells, 2.759 m of wire (``runs/signoff.csv``).
