@@ -444,3 +444,21 @@ diagnosis and the fix.
      - -
      - -
      - ``2026-12-21_top_grt_repair``
+   * - idwt, make signoff first call, clean clone (0e64799)
+     - detailed route, stopped in pass 23
+     - -0.107 (after the tree)
+     - -
+     - -
+     - 124
+     - 302
+     - -
+     - ``2026-12-21_make_signoff``
+   * - idwt, 120 um channels, probe (6af7ba4)
+     - global route without repair
+     - -0.329 (after the tree)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``2026-12-21_make_signoff``
