@@ -438,3 +438,17 @@ layout (``--out build/signoff/idwt_rec -j 4``), which ended
 ``SIGNOFF OPEN vdec_idwt (not signed off): 25 passed; open: slack, clocks,
 electrical``: setup -1.292 ns, hold 0.017 ns, 39.95 mW, 717,016 um2 of
 cells, 2.759 m of wire (``runs/signoff.csv``).
+
+The worst setup path of that run (``build/signoff/idwt_rec/timing``,
+slow corner) loses 1.9 ns in two two-input NANDs on long nets, which are
+also over the slew limit::
+
+     1  265.0606    1.2924    1.0784    5.7738 v u_vlift/_2226_/Y (sg13g2_nand2_2)
+     1  236.3547    1.1607    0.8230   11.4298 v u_vlift/g_even[1].u_even/_444_/Y (sg13g2_nand2_2)
+
+The first is the row store's read data entering the vertical lift, about
+a millimetre of wire. The ECO repairs on the extraction made before its
+reroute, so nets whose wires the reroute made longer are not seen again;
+a second repair on the ECO's own extraction, or a register on the row
+store's read data at the lift (an RTL change, which the freeze admits on
+this report), are the next steps. Neither was run.
