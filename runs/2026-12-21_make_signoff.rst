@@ -100,3 +100,19 @@ the repair at global route and the ECO follow it. The stack is 1,121.0 um
 high and the band north of it 343 um (floorplan document). The partition's
 route is also bounded at 30 passes now, so that a route that does not
 close writes its database.
+
+Second call (6af7ba4)
+---------------------
+
+The first call's clone was kept as ``/var/cache/vdec-msignoff/first_call``
+and a fresh clone of 6af7ba4 started at 20:19 with the same settings.
+Stage times of the partition and what they left::
+
+    1_2_yosys          0:50
+    2_1_floorplan      0:52
+    3_3_place_gp       1:49
+    3_4_place_resized  2:41
+    3_5_place_dp       1:23
+    4_1_cts            5:23
+    5_1_grt           11:02   0 overflows; repair: setup -1.409 -> -0.378 ns (28 endpoints), hold met
+    5_2_route                 18304 7412 7217 144 0 violations in five passes, then the antenna loop
