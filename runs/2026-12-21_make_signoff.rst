@@ -116,3 +116,17 @@ Stage times of the partition and what they left::
     4_1_cts            5:23
     5_1_grt           11:02   0 overflows; repair: setup -1.409 -> -0.378 ns (28 endpoints), hold met
     5_2_route                 18304 7412 7217 144 0 violations in five passes, then the antenna loop
+    5_2_route       1:05:01   the stage's antenna loop: 534, 29 and 1 diodes, 0 antenna nets
+    5_4_eco                   on the flow's extraction (sign-off's capacitance scale):
+
+    eco before: setup -0.813 ns (TNS -33.43), hold -0.110 ns, slew violations 252, capacitance violations 0
+    eco repaired: setup -0.431 ns (TNS -3.64), hold 0.030 ns, slew violations 73, capacitance violations 0
+    eco edits: 297 cells new or resized, 0 removed, wires of 36465 nets destroyed
+    [INFO GRT-0012] Found 101 antenna violations.   (then 39, 6 and 0 on the ECO's global route)
+
+On 120 um channels the routed partition reads -0.813 ns before the ECO,
+where the layout of record read -1.824 ns at sign-off on its second route
+(the flow's extraction and sign-off's differ, so the two are compared
+only loosely). The ECO's detailed route was running when the session's
+runs had to stop; the call goes on from the ECO stage when it is made
+again from this work folder.
