@@ -75,3 +75,28 @@ legalizations of the stage use ``VDEC_DPL_ARGS`` and the fences (the
 partition, with no fences and no ``VDEC_DPL_ARGS``, keeps the stock call).
 The detailed route of this global route has not run yet; ``make signoff``
 from a clean checkout is its first run.
+
+Second probe, from synthesis on the current flow
+------------------------------------------------
+
+The top's flow from synthesis to global route on commit a3a105d, with the
+views of the partition's database of record (the ECO with the antenna
+loop) and the scan ports buffered in the stitch, in its own folder
+(``build/flow/vdec_top_next``) at 5 threads beside ``make signoff``. The
+stitch added 28 scan port buffers; after the tree setup read -0.051 ns on
+8 endpoints and hold was met with 3,103 buffers. The global route left 417
+overflows (Metal2 69, Metal3 56, Metal4 105, Metal5 137, TopMetal1 50),
+and its stage took 43 minutes::
+
+    [INFO RSZ-0038] Inserted 361 buffers in 402 nets.
+           0* | ... |   -1.526 |     -311.0 |     -245.2 |    789 | u_pbuf/g_pair\[3\].u_pair/u_sram_a/core_wmask_q\[46\]
+         206* | ... |   -0.329 |     -266.8 |      -21.7 |    789 | u_fmt/pointer_q\[65\]$_DFFE_PN0P_/D
+    [INFO RSZ-0046] Found 280 endpoints with hold violations.
+        final |       6 |       2 |            0 |    +0.1% |  -0.304 |  -0.304 | u_pbuf/g_pair[2].u_pair/u_sram_a/bist_din_q[58]$_DFF_PN0_/SCD
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+
+Setup came to -0.329 ns as in the first probe, but the hold repair left
+one scan input of a bank wrapper's BIST data register 0.304 ns short with
+two buffers inserted, where the first probe met hold; why the repair
+stopped there has not been read yet. The detailed route of this database
+was not run.
