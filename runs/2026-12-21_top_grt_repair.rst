@@ -100,3 +100,101 @@ one scan input of a bank wrapper's BIST data register 0.304 ns short with
 two buffers inserted, where the first probe met hold; why the repair
 stopped there has not been read yet. The detailed route of this database
 was not run.
+
+The second probe's hold endpoint
+--------------------------------
+
+Read on the second probe's databases (``build/flow/vdec_top_next``,
+``report_checks -format full_clock_expanded`` at the fast corner, global
+route parasitics for ``5_1_grt.odb``, placement estimates for
+``4_cts.odb``). The path is one register to the next on a scan chain
+inside the bank wrapper, ``rdata[56]`` to ``bist_din_q[58]/SCD``, with no
+cell between. After the tree it met hold by 0.178 ns; after global route
+it failed by 0.303 ns because the capture register's clock came 0.36 ns
+later::
+
+    4_cts    clkbuf_8_135_0_clk_regs/X  6 loads 0.149 pF   leaf_1320 delay 0.239 ns  capture clock 2.200 ns
+    5_1_grt  clkbuf_8_135_0_clk_regs/X  6 loads 0.380 pF   leaf_1320 delay 0.719 ns  capture clock 2.563 ns
+
+The tree net ``clknet_8_135_0_clk_regs`` runs from its driver at
+(1,392, 1,293) um to six leaf buffers at y = 824 to 854 um, across a
+macro of the precinct column. Its guides in the global route go west
+along Metal3 and Metal5 to x = 864 um and come down on Metal2 to Metal4
+beside the column, about 1.1 mm of extra wire: with nothing but
+TopMetal1 running vertically over the macros, the congestion passes moved
+the tree net round the column.
+
+The stage's hold repair tried the endpoint in every pass. With the
+repairer's debug output on (``set_debug_level RSZ repair_hold 3``,
+standalone on ``5_1_grt.odb``), it inserted a buffer in front of the one
+pin and took it back each time, with and without
+``-allow_setup_violations``::
+
+    [DEBUG RSZ-repair_hold]  u_pbuf/g_pair[2].u_pair/u_sram_a/rdata[56]$_DFFE_PN0P_/Q hold_slack=-0.284/-0.303 setup_slack=7.736/7.761 fanouts=1
+    [DEBUG RSZ-repair_hold]  insert hold10976
+    [DEBUG RSZ-repair_hold] inserted 0
+
+The repairer's source (``RepairHold.cc``, OpenROAD repository) restores
+its journal when the driver's slew after the insertion is greater than
+before, whatever the setup slack; the driver, a register output, also
+feeds the read path, and the buffer's input loads it a little more than
+the scan pin did. The repair does not try a different cell there.
+
+Fallback after the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/hold_fallback.tcl``, the top's ``POST_GLOBAL_ROUTE_TCL``:
+each endpoint that still fails hold after the stage's repair gets a chain
+of ``sg13g2_dlygate4sd3_1`` cells in front of its own pin, one per
+0.25 ns of shortfall, when its setup slack can take one nanosecond per
+cell (one cell gave 0.300 ns of hold at the fast corner and cost 0.794 ns
+of setup at the slow corner on this endpoint); the others are listed.
+The chain is made with database edits, since ``insert_buffer`` stopped on
+a division by zero in the placer it legalizes through, and the timer's
+``make_net`` left a net that ``connect_pin`` could not find by name,
+which disconnected the scan pin (the report to it found no path). The
+script therefore ends with a check that every edited pin still has a
+timed path.
+
+Standalone trials on a copy of ``5_1_grt.odb`` (4 threads, the stage's
+global route loaded from the database rather than made in the session):
+
+* one cell per round at the stage's 30 ps margin: the first round took the
+  scan input to -0.003 ns and the second to met, and the second round's
+  incremental route stopped with ``GRT-0183`` (heap underflow during 3D
+  maze routing, a router fault reported upstream for IHP designs after
+  antenna repair);
+* chains at the 30 ps margin (five endpoints, three of them inside the
+  margin): the incremental route stopped with ``GRT-0183`` in the first
+  round, on ``u_pbuf/g_pair[2].u_pair/_0092_``.
+
+The fallback therefore takes only endpoints that fail hold (its own margin
+``VDEC_HOLD_FALLBACK_MARGIN``, 0 by default) and sizes the chain in one
+round.
+
+In the stage itself
+~~~~~~~~~~~~~~~~~~~
+
+The whole global-route stage again from the second probe's tree
+(``4_cts.odb`` of ``build/flow/vdec_top_next``, copied to a folder of its
+own), at 4 threads, with the script as ``POST_GLOBAL_ROUTE_TCL`` and
+``TNS_END_PERCENT=10`` as ``make top-route`` sets it. A first attempt
+stopped at the hook (the stage sources it inside a procedure, so the
+script's settings were not global; they are now). The second ended in
+46 minutes::
+
+    Total  ... 417 overflows (Metal2 69, Metal3 56, Metal4 105, Metal5 137, TopMetal1 50)
+    final | ... |   -0.270 |  -265.1 |  -0.5 |  4 | u_unpack/u_count/err_length$_DFF_PN0_/D
+    final |       6 |       2 |            0 |    +0.1% |  -0.304 |  -0.304 | u_pbuf/g_pair[2].u_pair/u_sram_a/bist_din_q[58]$_DFF_PN0_/SCD
+    [INFO FLW-0803] Hold fallback round 1: 2 x sg13g2_dlygate4sd3_1 before u_pbuf/g_pair[2].u_pair/u_sram_a/bist_din_q[58]$_DFF_PN0_/SCD (hold -0.304, setup 7.736 ns)
+    [INFO FLW-0801] Hold fallback round 2: no endpoint under the margin of 0.0 ns
+    [INFO FLW-0804] Hold fallback: 2 delay cells inserted
+    worst slack min 0.01
+    Took 50 seconds: source .../hold_fallback.tcl
+
+The global route and the repair came out as in the second probe (the
+same 417 overflows; setup -0.270 ns at 4 threads against -0.329 ns at 5),
+and the incremental route inside the stage, where the stage's own route
+is in the session, took the two new nets without the fault the
+standalone trials met. Hold is met on the global route's parasitics. The
+detailed route of this database was not run.

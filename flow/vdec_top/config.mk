@@ -114,6 +114,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(VDEC_ROOT)/flow/vdec_top/pre_repair.
 export PRE_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/scripts/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
+# Hold endpoints the repair leaves get delay cells in front of their own pin
+# (flow/scripts/hold_fallback.tcl): on the second probe from synthesis the
+# repair took its buffer back in every pass on one scan input, 0.304 ns short
+export POST_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/scripts/hold_fallback.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # After three router passes (32,591 violations left) the antenna repair's
 # diodes could not be legalized (DPL-0036) and the stage wrote nothing after
