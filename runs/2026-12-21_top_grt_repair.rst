@@ -198,3 +198,13 @@ and the incremental route inside the stage, where the stage's own route
 is in the session, took the two new nets without the fault the
 standalone trials met. Hold is met on the global route's parasitics. The
 detailed route of this database was not run.
+
+The script's last check was run once on a spoilt copy (the chain's first
+input left open, no incremental route, placement parasitics) standalone
+on the second probe's ``5_1_grt.odb``, and stopped the run as it should::
+
+    [ERROR FLW-0805] Hold fallback: no timed path to u_pbuf/g_pair[2].u_pair/u_sram_a/bist_din_q[58]$_DFF_PN0_/SCD after the edit
+
+The same trial showed that a slack printed as -0.000 ns gave a chain of
+no cells (three endpoints in its second round, on placement parasitics);
+such an endpoint now gets one cell.

@@ -60,7 +60,8 @@ proc vdec_hold_fallback {} {
       }
       set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
       set setup [expr {$setup_path eq "" ? 1e9 : [sta::format_time [$setup_path slack] 3]}]
-      set cells [expr {int(ceil(($vdec_hold_margin - $hold) / $vdec_hold_cell_hold))}]
+      # A slack that prints as -0.000 still needs one cell
+      set cells [expr {max(1, int(ceil(($vdec_hold_margin - $hold) / $vdec_hold_cell_hold)))}]
       if {$setup < $cells * $vdec_hold_cell_setup} {
         lappend left "$name (hold $hold, setup $setup)"
         continue
