@@ -130,3 +130,71 @@ where the layout of record read -1.824 ns at sign-off on its second route
 only loosely). The ECO's detailed route was running when the session's
 runs had to stop; the call goes on from the ECO stage when it is made
 again from this work folder.
+
+Second call, continued (third call from the same folder)
+--------------------------------------------------------
+
+The call was made again from the same work folder (same clone of
+6af7ba4, ``FLOW_CORES=10 IDWT_SIGNOFF_JOBS=4 make signoff``) at 22:51 the
+next session. The marks held: it began at the partition's ECO stage, which
+the stopped call had not ended, and did not run the earlier stages again::
+
+    5_4_eco         ECO route 25578 13132 12440 645 98 0 violations in six passes (22:51 to 23:42)
+    eco after:  setup -0.882 ns (TNS -27.82), hold -0.040 ns, slew violations 81  (flow's extraction, after the route)
+    5_5_eco_antennas  52 antenna nets; 70 diodes, then 2 nets and 2 diodes, then none (23:42 to 00:01)
+    idwt-flow  pass  4421 s       final stage and GDS at 00:04
+    idwt-views pass    98 s       three corners, one session each, 00:06
+
+The route of the ECO gave back what its repair had won on the extraction
+before it (-0.431 to -0.882 ns), as on the second route's ECO. The
+partition's whole sign-off run then went beside the top's flow::
+
+    SIGNOFF FAIL vdec_idwt (not signed off): 24 passed; failed: record; open: slack, clocks, electrical
+        fail setup/func/slow_1p08V_125C: -0.89132 ns, u_vlift/stage3_high[18] to u_vlift/u_write_high/g_entry[1].value[18]; 31 of 13154 endpoints miss
+        fail output_setup/func/slow_1p08V_125C: -0.45456 ns, u_vlift/u_write_low/read_ptr[0] to vl_wl_wdata[46]; 28 of 441 endpoints miss
+        fail port_skew/func/slow_1p08V_125C/clk: 0.51237 ns (at most 0.5), u_vlift/u_write_store/g_entry[0].value[48]/CLK at 3.53, mean 3.017
+        fail slew/func/typ_1p20V_25C: 274.1 ps (at most 150), 70 of 6253 pins over
+        fail slew/func/slow_1p08V_125C: 78 pins over; worst wire1863/A 1.914 ns (at most 1.2)
+        fail hold_slack_ns: 0.001654, recorded as -0.16559
+        fail power_mw: 40.849, recorded as 39.78
+        fail setup_slack_ns: -0.89132, recorded as -1.8244
+
+DRC, LVS, antennas, routing and the port buffers pass (the scan stitch's
+port buffers of d025927: none of the partition's scan ports meets a flop
+directly now). The record check compares with the row in the clone's own
+``runs/signoff.csv``, which at 6af7ba4 still held the second route's
+figures; the row renewed afterwards on main (the ECO with the antenna
+loop, -1.292 ns) would not have matched either, since the rebuilt
+partition is a different layout. Against the partition's database of
+record up to now, the rebuild is better in every figure that sign-off
+reads: setup -0.891 against -1.292 ns (31 endpoints against 234), output
+setup -0.455 against -0.297 ns (worse), hold met, slew pins 78 against
+142, port skew 0.512 against 0.785 ns, clock slew 274 against 364 ps.
+
+The worst setup path is now in the odd step of the vertical lift: 85
+cells from ``stage3_high[18]`` to the write store, with one
+``sg13g2_xnor2_1`` driving 87 fF at a slew of 1.13 ns (0.96 ns)::
+
+     2   33.0818    0.1464    0.4547    3.7026 ^ u_vlift/stage3_high[18]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+     1   86.8386    1.1303    0.9569    4.6596 ^ u_vlift/g_odd[1].u_odd/_251_/Y (sg13g2_xnor2_1)
+                    0.1986    0.0025   11.5565 v u_vlift/u_write_high/g_entry[1].value[18]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                       -0.8913   slack (VIOLATED)
+
+The rebuilt partition is therefore taken as the database of record
+(copied to ``build/flow/idwt_msig``), and its record row is renewed by a
+whole run with ``--record`` on main (see below). The top's flow in the
+same call reads this partition's views, so the top's runs from here on
+use the views of the partition of record.
+
+The record row was renewed on main (commit 0cdda62, whose partition flow
+and RTL are those of 6af7ba4) by a whole run with ``--record`` on the copy
+(``-D layout=build/flow/idwt_msig/results --out build/signoff/idwt_msig
+-j 4``, 49 minutes)::
+
+    SIGNOFF OPEN vdec_idwt (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+with the same figures as the call's own run: setup -0.891 ns, hold
+0.002 ns, 40.85 mW, 714,487 um2 of cells, 2.765 m of wire
+(``runs/signoff.csv``). The pending rows of the partition and the top's
+levels row now give this layout's figures. The routed picture is
+``doc/vdec_idwt_routed_rebuild.png``.

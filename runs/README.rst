@@ -462,3 +462,39 @@ diagnosis and the fix.
      - -
      - -
      - ``2026-12-21_make_signoff``
+   * - top, second probe from synthesis, partition ECO views (a3a105d)
+     - global route with repair, estimates
+     - -0.329
+     - -266.8
+     - -0.304 (one scan input)
+     - 417
+     - -
+     - -
+     - ``2026-12-21_top_grt_repair``
+   * - top, the same tree with the hold fallback (0cdda62)
+     - global route with repair and fallback, estimates
+     - -0.270
+     - -265.1
+     - +0.01
+     - 417
+     - -
+     - -
+     - ``2026-12-21_top_grt_repair``
+   * - idwt, make signoff second call, clean clone (6af7ba4)
+     - sign-off whole run (record run on main, 0cdda62)
+     - -0.891
+     - -14.04
+     - +0.002
+     - 0
+     - 0 (0 antenna nets)
+     - 714,487
+     - ``2026-12-21_make_signoff``
+   * - top, make signoff second call, on that partition's views (6af7ba4)
+     - global route with repair, estimates
+     - -0.130
+     - -264.6
+     - +0.030
+     - 377
+     - -
+     - -
+     - ``2026-12-21_make_signoff``
