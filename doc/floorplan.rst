@@ -480,7 +480,10 @@ target                   what it does
 ``idwt-tree``            clock tree with the row store's early branch, then
                          the budgets read again and setup and hold repair
 ``idwt-route``           global and detailed routing, antennas, filler cells
-``idwt-final``           final report with extraction, GDS
+``idwt-eco``             post-route ECO on the extraction (transition,
+                         capacitance, setup, hold), route again, antenna
+                         repair-and-route loop
+``idwt-final``           final report with extraction, GDS, from the ECO
 ``idwt-abstract``        partition views (slow, fast, typical) from the final
                          database, one corner per session
 ``idwt-report``          figures and picture of a placed partition
@@ -489,6 +492,13 @@ target                   what it does
 ``top-repair``           detailed placement and setup repair
 ``top-tree``             clock tree with the SRAMs' early branches, without
                          repair
+``top-grt``              global route, repair on its parasitics, then delay
+                         cells before any endpoint still failing hold
+                         (``flow/scripts/hold_fallback.tcl``)
+``top-route``            detailed route, bounded at ten passes
+``top-route-continue``   the route's continuation rounds, filler cells
+``top-eco``              post-route ECO, kept apart from the final stage
+``top-final``            final report with extraction, GDS
 ``top-report``           figures and picture of the top after detailed
                          placement
 ``floorplan-check``      both levels against the floorplan and scan targets
