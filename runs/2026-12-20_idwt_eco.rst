@@ -452,3 +452,30 @@ reroute, so nets whose wires the reroute made longer are not seen again;
 a second repair on the ECO's own extraction, or a register on the row
 store's read data at the lift (an RTL change, which the freeze admits on
 this report), are the next steps. Neither was run.
+
+Second ECO on the partition of record
+-------------------------------------
+
+The ECO stage run a second time, on the partition of record (the rebuild
+of ``make signoff``, its ``5_route.odb`` after the first ECO and the
+antenna loop, ``VDEC_ECO_IN``), in ``build/flow/idwt_eco6`` at 4 threads
+(commit 194fa76, the same partition flow as 6af7ba4), to see whether a
+repair on the first ECO's own extraction closes what its route gave
+back::
+
+    eco before:   setup -0.891 ns (TNS -28.15), hold -0.042 ns, slew violations 78, capacitance violations 0
+    eco repaired: setup -0.529 ns (TNS -7.11), hold 0.030 ns, slew violations 35, capacitance violations 0
+    eco edits: 221 cells new or resized, 0 removed, wires of 36636 nets destroyed
+    route: 28459 13606 13022 470 26 11 11 0 violations
+    eco after:    setup -1.930 ns (TNS -55.52), hold 0.023 ns, slew violations 93, capacitance violations 0
+
+The flow's extraction of the partition of record read -0.891 ns, the same
+as sign-off's figure on it, so the two extractions now agree. The second
+repair took setup to -0.529 ns, and the route of every signal wire again
+took it to -1.930 ns, more than twice the miss it began with. A second
+pass of this ECO is therefore no way to close the partition's setup:
+every pass routes all wires again, and the long nets of the vertical lift
+land where the router puts them. The antenna loop after it was stopped and
+the result is not adopted. What would hold the repair is a route of the
+changed nets only among the kept wires (which failed at the top, top ECO
+run record) or a shorter path in the lift itself.
