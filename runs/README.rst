@@ -498,3 +498,12 @@ diagnosis and the fix.
      - -
      - -
      - ``2026-12-21_make_signoff``
+   * - idwt, second ECO pass on the partition of record (194fa76)
+     - ECO route, flow's extraction (not adopted)
+     - -1.930
+     - -55.52
+     - +0.023
+     - -
+     - 0
+     - -
+     - ``2026-12-20_idwt_eco``
