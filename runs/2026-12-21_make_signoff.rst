@@ -198,3 +198,27 @@ with the same figures as the call's own run: setup -0.891 ns, hold
 (``runs/signoff.csv``). The pending rows of the partition and the top's
 levels row now give this layout's figures. The routed picture is
 ``doc/vdec_idwt_routed_rebuild.png``.
+
+The top in the same call
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the rebuilt partition's views, at 10 threads (``make top-synth
+top-route top-final``)::
+
+    1_2_yosys          1:30
+    3_3_place_gp       1:15   28 scan port buffers (FLW-0727)
+    4_1_cts           32:33
+    5_1_grt           35:38   377 overflows (Metal2 62, Metal3 49, Metal4 87, Metal5 149, TopMetal1 30)
+                              repair: setup -0.130 ns (worst tenth), hold met with 229 buffers
+    5_2_route       1:47:36   55595 27670 25346 4061 1500 983 810 633 549 361 196 violations
+    round 1 (20)     about 40 min   195 ... 115 108 48 43 42 41 153 42 35 35 violations; 589 antenna nets
+
+The global route and its repair came out better than the second probe's
+(417 overflows, -0.329 ns, one hold endpoint left), on another partition
+view and thread count; no endpoint was left failing hold, so the hold
+fallback, which this call's commit does not have, would not have acted.
+The first route's ten passes ended at 196 violations where the screened
+route of record had ended at 99 in eleven, and the first continuation
+round at 35 where that route had 33. The top skips the flow's antenna
+repair, so its antenna nets are left to the check, as on the layout of
+record.
