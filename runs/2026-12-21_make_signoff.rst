@@ -222,3 +222,15 @@ route of record had ended at 99 in eleven, and the first continuation
 round at 35 where that route had 33. The top skips the flow's antenna
 repair, so its antenna nets are left to the check, as on the layout of
 record.
+    round 2 (30)     about 17 min   35 35 35 31 31 22 22 18 18 15 15 14 14 13 13 13 12 12 11 11 11 6 2 2 2 2 2 1 1 0 violations
+    round 3 (60)     10 min         0 violations; 590 antenna nets
+    top-flow  pass  15479 s         final stage and GDS at 04:24
+
+The top routed in detail to no router violation from a clean checkout,
+the first top layout to do so: the second round ended at 0, the third
+found none, and the final stage wrote the database, the extraction and
+the GDS. The antenna nets (590) are left to the check, since the top
+skips the antenna repair. The top's sign-off run started at once and
+was running when this session's runs had to stop; it does not resume
+mid-run, so the next call runs it whole (about 3 h with the DRC), then
+the own checks.
