@@ -234,3 +234,4 @@ skips the antenna repair. The top's sign-off run started at once and
 was running when this session's runs had to stop; it does not resume
 mid-run, so the next call runs it whole (about 3 h with the DRC), then
 the own checks.
+The routed picture of that top is ``doc/vdec_top_routed_rebuild.png``.
