@@ -479,7 +479,10 @@ target                   what it does
 ``idwt-repair``          detailed placement and setup repair, to look ahead
 ``idwt-tree``            clock tree with the row store's early branch, then
                          the budgets read again and setup and hold repair
-``idwt-route``           global and detailed routing, antennas, filler cells
+``idwt-route``           global routing and its repair, then the chained
+                         rebuffer cells taken out behind each chain's head
+                         (``flow/scripts/grt_unchain.tcl``), detailed
+                         routing, antennas, filler cells
 ``idwt-eco``             post-route ECO on the extraction (transition,
                          capacitance, setup, hold), route again, antenna
                          repair-and-route loop

@@ -76,7 +76,23 @@ idwt-grt:
 # Global and detailed routing with antenna repair, then filler cells. Setup
 # reads worse on global-route estimates than after the tree or extraction, so
 # the repair there takes only the worst tenth of the failing endpoints.
+# Between the global route and the detailed route, a step of its own takes
+# the chains of rebuffer cells that the stage's repair strung out, each
+# chain's head aside (flow/scripts/grt_unchain.tcl): on the partition of
+# record's global route, setup -0.825 -> -0.710 ns and TNS -44.55 ->
+# -3.51 ns (run record of the partition's rebuffer chains). The step writes
+# the stage's database anew; it is redone when the stage's database is newer
+# than its mark.
 idwt-route:
+	$(call orfs,vdec_idwt) TNS_END_PERCENT=10 grt
+	R=$(FLOW_WORK)/vdec_idwt/results; \
+	if [ ! -f $$R/grt_unchain.done ] || [ $$R/5_1_grt.odb -nt $$R/grt_unchain.done ]; then \
+	  rm -f $$R/grt_unchain.done; \
+	  $(call orfs,vdec_idwt) TNS_END_PERCENT=10 run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/grt_unchain.tcl RUN_LOG_NAME_STEM=5_1_grt_unchain || exit 1; \
+	  mv $$R/5_1_grt_unchained.odb $$R/5_1_grt.odb || exit 1; \
+	  mv $$R/5_1_grt_unchained.sdc $$R/5_1_grt.sdc || exit 1; \
+	  touch $$R/grt_unchain.done; \
+	fi
 	$(call orfs,vdec_idwt) TNS_END_PERCENT=10 route
 
 # Metal fill stage, final report with extraction, GDS. The partition's final

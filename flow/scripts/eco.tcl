@@ -149,7 +149,13 @@ if {$scope eq "all"} {
   # then found no segment at the merged net's pin and stopped the ECO
   # (GRT-0703, after five removals on the partition)
   set ::env(SKIP_BUFFER_REMOVAL) 1
-  set passes [expr {[info exists ::env(VDEC_SETUP_PASSES)] ? $::env(VDEC_SETUP_PASSES) : "sizing buffering sizing"}]
+  # VDEC_ECO_SETUP_PASSES, where a level gives it, else the passes after
+  # the tree (VDEC_SETUP_PASSES)
+  if {[info exists ::env(VDEC_ECO_SETUP_PASSES)]} {
+    set passes $::env(VDEC_ECO_SETUP_PASSES)
+  } else {
+    set passes [expr {[info exists ::env(VDEC_SETUP_PASSES)] ? $::env(VDEC_SETUP_PASSES) : "sizing buffering sizing"}]
+  }
   source [file join [file dirname [info script]] setup_passes.tcl]
   ::vdec_setup_passes $passes {}
 }

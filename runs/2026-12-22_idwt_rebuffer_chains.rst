@@ -1,0 +1,111 @@
+Partition: rebuffer chains on the worst setup path
+==================================================
+
+Runs of 2026-12-22 on the partition's database of record (make signoff's
+rebuild from a clean clone of 6af7ba4, copied to ``build/flow/idwt_msig``),
+with the flow of this commit. Probe folders under
+``/var/cache/vdec-probe/s10`` (not committed); the figures below are copied
+from their logs.
+
+What the worst path is made of
+------------------------------
+
+The partition's whole sign-off run reads setup -0.891 ns at the slow corner
+(31 endpoints). The same path, read again in OpenSTA on the final database
+with sign-off's slow-corner SPEF (``report_checks -fields {fanout cap
+slew}``), has 34 ``rebuffer*`` cells in a row inside the odd step of the
+vertical lift, each driving one load of 4 to 13 fF::
+
+     2  0.033 0.146 0.455  3.703 ^ u_vlift/stage3_high[18]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+     1  0.087 1.130 0.957  4.660 ^ u_vlift/g_odd[1].u_odd/_251_/Y (sg13g2_xnor2_1)
+     ...
+     2  0.011 0.182 0.295  6.018 ^ u_vlift/g_odd[1].u_odd/_254_/X (sg13g2_xor2_1)
+     1  0.005 0.051 0.174  6.192 ^ u_vlift/g_odd[1].u_odd/rebuffer7862/X (sg13g2_buf_1)
+     ...   (32 more rebuffer cells: 11 of the 34 sg13g2_buf_1, 23 sg13g2_buf_2, 0.11 to 0.17 ns each)
+     1  0.010 0.078 0.147 10.292 ^ u_vlift/g_odd[1].u_odd/rebuffer7391/X (sg13g2_buf_1)
+     1  0.033 0.463 0.415 10.707 ^ u_vlift/g_odd[1].u_odd/_461_/Y (sg13g2_xnor2_1)
+     ...
+                 0.199 0.002 11.557 v u_vlift/u_write_high/g_entry[1].value[18]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                    -0.891   slack (VIOLATED)
+
+The chain is 4.3 ns of the path. Its 34 cells stand within about 34 x 34 um
+(x = 664 to 697 um, y = 854 to 888 um, on the final database), so they are not repeaters along a
+long wire; they are what ``signoff help closing`` (ihp-sg13g2, at size)
+describes, repair_timing stringing rebuffer cells on a side path. A count of
+chained rebuffer cells (one driven by another) in each database of the
+partition of record:
+
+=================== ============== ======= ==============
+database            rebuffer cells chained longest chain
+=================== ============== ======= ==============
+4_1_cts             23             8       2
+5_1_grt             148            62      30
+5_3_fillcell        148            62      30
+6_final (after ECO) 175            84      34
+=================== ============== ======= ==============
+
+So the global-route stage's repair makes the chain (its repair_timing runs
+the stock move sequence with buffering), and the ECO's buffering pass adds
+to it. The unchain pass of ``flow/scripts/setup_passes.tcl`` did not catch
+it: it runs only after the tree, at the top, and takes only
+``sg13g2_buf_1`` cells, where sizing had made some of the chain
+``sg13g2_buf_2``.
+
+Taking the chains out at global route
+-------------------------------------
+
+Each trial starts from the partition of record's ``4_cts.odb`` at 4
+threads. The stage itself, replayed (``do-5_1_grt`` with the flow's
+``TNS_END_PERCENT=10``), ends at setup -0.825 ns (TNS -44.55 ns) and hold
+0.020 ns on its global-route estimate, the same as the record's stage at 10
+threads.
+
+1. In the stage (POST_GLOBAL_ROUTE_TCL), with an incremental route
+   started: ``remove_buffers`` crashed (signal 11 in
+   ``grt::GlobalRouter::removeNet`` from ``dbNet::mergeNet``). That trial
+   had left out ``TNS_END_PERCENT=10``, and its repair had reached -0.585 ns
+   before the crash.
+2. In the stage, with no incremental route: the same crash. The step now
+   runs in a session of its own after the stage
+   (``flow/scripts/grt_unchain.tcl``), which reads the stage's database,
+   takes the cells out, routes globally again, runs a sizing repair without
+   buffering and hold repair, legalizes and routes the changed nets
+   incrementally.
+3. Every chained cell out, the chains' heads too (88 cells)::
+
+       grt unchain unchained: setup -1.661 ns (TNS -134.27), hold -0.167 ns
+       grt unchain after: setup -1.195 ns (TNS -75.26), hold 0.026 ns
+
+   The write-high path above went from -0.15 to +0.78 ns on placement
+   estimates, but ``ev_sat`` went from +0.02 to -0.59 ns: the chain's first
+   cell had kept the odd step's other loads off the saturation flag's
+   branch.
+4. Every chained cell but each chain's head (62 cells)::
+
+       grt unchain unchained: setup -0.780 ns (TNS -7.36), hold -0.115 ns
+       grt unchain after: setup -0.710 ns (TNS -3.51), hold 0.030 ns
+
+   against -0.825 ns (TNS -44.55 ns) for the stage alone. The worst
+   endpoint is now ``ev_sat``.
+
+The fourth form was run again with the committed script (the chain search
+moved into ``flow/scripts/setup_passes.tcl``) and gave the same three lines.
+The flow takes it: ``make idwt-route`` runs the stage, then the
+step (``grt_unchain.done`` mark), then the detailed route. The ECO's setup
+passes at the partition become ``sizing buffering unchain-tails sizing``
+(``VDEC_ECO_SETUP_PASSES``), which no ECO has run yet. The step's two
+checks were each seen to stop a spoilt trial: a name that no cell has
+(``VDEC_UNCHAIN_SPOIL=name``, FLW-0820) and the chains left in place
+(``VDEC_UNCHAIN_SPOIL=keep``, FLW-0821, "62 chained rebuffer cells left
+after remove_buffers").
+
+What is left on that path
+-------------------------
+
+With the chains gone, the partition's worst endpoint on the global route is
+the saturation flag ``ev_sat``, through the same odd step. Its launch
+register ``u_vlift/stage3_high[18]`` stands at y = 336 um and the odd
+step's cells at y = 850 to 890 um and 1,160 um, so ``_251_``
+(``sg13g2_xnor2_1``, the kit's only xnor size) drives 76 fF at 0.99 ns of
+slew (0.85 ns) into two wire buffers (0.63 ns). That placement, not the
+chain, is the next thing to answer.
