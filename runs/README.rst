@@ -507,3 +507,21 @@ diagnosis and the fix.
      - 0
      - -
      - ``2026-12-20_idwt_eco``
+   * - idwt, stage replayed on the partition of record's tree, 4 threads
+     - global route with repair, estimates
+     - -0.825
+     - -44.55
+     - +0.020
+     - 0
+     - -
+     - -
+     - ``2026-12-22_idwt_rebuffer_chains``
+   * - idwt, same, then chained rebuffer cells out behind each chain's head (b24e4f4)
+     - global route again, sizing and hold repair, estimates
+     - -0.710
+     - -3.51
+     - +0.030
+     - 0
+     - -
+     - -
+     - ``2026-12-22_idwt_rebuffer_chains``
