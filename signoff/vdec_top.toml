@@ -3,12 +3,17 @@ design = "design.json"
 patience = 12
 
 # The layout under judgement: the flow's final folder, or another folder of
-# the same synthesis (a continued route's or an ECO's) with -D layout=FOLDER
+# the same synthesis (a continued route's or an ECO's) with -D layout=FOLDER.
+# A layout built in another work folder (make signoff's, copied) names its
+# own synthesis folder with -D synth=FOLDER and the partition views it was
+# built on with -D idwt=FOLDER.
 [vars]
 layout = "build/flow/vdec_top/results"
+synth = "build/flow/vdec_top/results"
+idwt = "build/flow/vdec_idwt/results"
 
 [files]
-synth = "build/flow/vdec_top/results/1_2_yosys.v"
+synth = "$synth/1_2_yosys.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
@@ -31,9 +36,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "vdec_idwt"
-lef = "build/flow/vdec_idwt/results/vdec_idwt.lef"
-gds = "build/flow/vdec_idwt/results/6_final.gds"
-lib = { slow = "build/flow/vdec_idwt/results/vdec_idwt_slow.lib", typical = "build/flow/vdec_idwt/results/vdec_idwt_typ.lib", fast = "build/flow/vdec_idwt/results/vdec_idwt_fast.lib" }
+lef = "$idwt/vdec_idwt.lef"
+gds = "$idwt/6_final.gds"
+lib = { slow = "$idwt/vdec_idwt_slow.lib", typical = "$idwt/vdec_idwt_typ.lib", fast = "$idwt/vdec_idwt_fast.lib" }
 
 # Scan lockup latches on the launching clock where a chain changes clock
 [[allow]]
