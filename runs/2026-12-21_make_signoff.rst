@@ -235,3 +235,92 @@ was running when this session's runs had to stop; it does not resume
 mid-run, so the next call runs it whole (about 3 h with the DRC), then
 the own checks.
 The routed picture of that top is ``doc/vdec_top_routed_rebuild.png``.
+
+Third call: to the end (2026-12-22)
+-----------------------------------
+
+Made again from the same work folder (``FLOW_CORES=10 IDWT_SIGNOFF_JOBS=4
+make signoff``). Every flow step found its marks and ran nothing; both
+sign-off runs ran whole, then the own checks. Its summary
+(``build/signoff/summary.txt`` of the work folder)::
+
+    commit 6af7ba4e5999ed448ab46ec2a4c609f796185e0d
+    idwt-flow            pass      2 s
+    idwt-views           pass      0 s
+    top-flow             pass      2 s
+    signoff-idwt         FAIL   2125 s
+    signoff-top          FAIL   6821 s
+    flat-timing          FAIL     94 s
+    flat-timing-bad      pass    155 s
+    scan-shift           pass    251 s
+    scan-shift-bad       pass     69 s
+    reset-x              pass      1 s
+    reset-x-bad          pass      1 s
+    hold-area            pass      8 s
+    hold-area-bad        pass     15 s
+    outline              pass      6 s
+    outline-bad          pass      5 s
+    make signoff: some steps failed, see build/signoff/summary.txt
+
+So ``make signoff`` has run to its end from a clean checkout: both levels
+rebuilt to GDS, the sign-off command at both levels, and the own checks,
+each with its spoilt input, which each check rejected (the ``-bad`` steps
+pass when the check fails on the spoilt input).
+
+The partition's run gives the same figures as in the second call and ends
+``SIGNOFF FAIL`` on the record check alone (the clone's record row is the
+second route's; on main the row of this layout stands). The top's run::
+
+    SIGNOFF FAIL vdec_top (not signed off): 21 passed; failed: routing, drc, lvs;
+        open: antenna, slack, clocks, electrical, levels, record
+    FAIL  routing   fail pending/*: nothing fails under the pending row vdec_top:routing: remove the row
+    FAIL  drc       fail pending/*: nothing fails under the pending row vdec_top:drc: remove the row
+    FAIL  lvs       fail pending/*: nothing fails under the pending row vdec_top:lvs: remove the row
+    OPEN  antenna   590 nets break an antenna rule (worst fanout_net_4061, Metal5, ratio 443.44)
+    OPEN  slack     setup/func/slow -1.4012 ns, u_pbuf/captured_macro_q[15] to u_pbuf/fm_rd_rdata[30], 385 of 21053 endpoints
+                    hold/func/slow -0.30623 ns, a bank wrapper's core_wmask_q[51] to its macro's A_BM[51], 36 endpoints
+                    hold/func/typ -0.19136 ns (74 endpoints), hold/func/fast -0.13697 ns (154 endpoints), shift alike
+    OPEN  clocks    slew/typ 900.06 ps on 3 of 9526 pins; port_skew/shift/slow 1.2339 ns (at most 1.2), 48 registers
+    OPEN  electrical  slew/slow 1520 pins over (worst 3.633 ns, BIST data registers), capacitance/slow 6 pins
+    OPEN  levels    build/signoff/idwt/report.json says FAIL
+    OPEN  record    runs/signoff.csv has no row for vdec_top
+
+The three failed checks are the clone's pending rows for the screened
+route: on this layout the router, the kit's DRC decks (density not
+checked) and LVS find nothing. This top is the first with routing, DRC and
+LVS clean. Its worst setup path, from the run's slow-corner report::
+
+     2 127.08 0.805 0.882  5.067 ^ u_pbuf/captured_macro_q[15]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     ...
+     1  18.59 0.437 0.784  8.710 ^ u_pbuf/_13703_/Y (sg13g2_o21ai_1)
+     1 362.83 3.517 2.654 11.618 ^ u_pbuf/_13705_/Y (sg13g2_nor3_2)
+     1  40.04 0.163 0.966 12.584 ^ u_pbuf/wire3600/X (sg13g2_buf_8)
+                               12.974   data arrival time
+                               -1.4012  slack (VIOLATED)
+
+one ``sg13g2_nor3_2`` driving 363 fF, which a post-route transition repair
+would buffer; the hold misses sit at a bank wrapper's write-mask pins into
+its macro. The top has no post-route repair (its ECO's route has not ended
+within a session).
+
+The own checks on this top and the partition of record::
+
+    flat func slow     setup -1.401 (438 endpoints)   hold -0.306 (90)   FAIL
+    flat func fast     setup  1.869                   hold -0.137 (294)  FAIL
+    flat shift slow    setup 17.788                   hold -0.306 (99)   FAIL
+    flat shift fast    setup 18.840                   hold -0.173 (321)  FAIL
+        and in each: 25 nets with parasitics that miss some loads, 4,640 SPEF warnings
+    SCAN PASS top: 16 of 16 chains shift their pattern
+    RESET-X PASS: 12 control outputs known in reset from clk cycle 2 and after release from cycle 20 to 47
+    ok   vdec_top: hold repair 4019 cells, 65810 um2, 4.82% of the standard-cell area (limit 10%)
+    ok   vdec_idwt: hold repair 1019 cells, 16640 um2, 2.33% of the standard-cell area (limit 10%)
+    outline vdec_top 6_final: core 3158.40 x 2105.46 um, aspect 1.500, flat utilization 54.0%, passed
+
+Flat timing equals the top's own sign-off figure for setup (-1.401 ns); its
+misses stand in the ``flat_timing`` pending row.
+
+This top is now the top's layout of record (copied to
+``build/flow/top_msig``). The top's configuration takes its synthesis and
+partition-view folders as variables, so that it is judged on the files it
+was built from (commit 0b642c4), and its whole run with ``--record`` on
+main follows below.

@@ -99,6 +99,29 @@ checks were each seen to stop a spoilt trial: a name that no cell has
 (``VDEC_UNCHAIN_SPOIL=keep``, FLW-0821, "62 chained rebuffer cells left
 after remove_buffers").
 
+Detailed route from the step's database
+---------------------------------------
+
+The step's database of the fourth form went through the flow's detailed
+route and filler stages (``do-5_2_route do-5_3_fillcell``, 6 threads, 1 h
+31 min beside the top's sign-off run) and routed to no violation, as the
+record's route had (its last router passes: 231, 17, 6, 0 violations). Extracted as the ECO does
+(the platform's rules, sign-off's capacitance scale for each corner), the
+routed partition before any ECO reads, against the record's own route
+before its ECO (the ECO's "eco before" line)::
+
+    this route:        setup -0.708 ns (TNS -31.96), hold -0.222 ns, slew violations 228
+    record's route:    setup -0.813 ns (TNS -33.43), hold -0.110 ns, slew violations 252
+
+The worst endpoints are now an output (``vl_wh_wdata[48]``, a
+``sg13g2_nand2_2`` of the write FIFO's read multiplexer driving 239 fF at
+1.17 ns of slew), the horizontal write FIFO's clock-gate enables (-0.70
+ns) and ``ev_sat`` (-0.49 ns); none runs through a rebuffer chain. These
+are what the ECO's transition and setup repair takes on; that ECO, with its
+new ``unchain-tails`` pass, has not been run on this route (the partition's
+ECO took about two hours at 10 threads), so this route is not a database of
+record.
+
 What is left on that path
 -------------------------
 
