@@ -99,6 +99,13 @@ checks were each seen to stop a spoilt trial: a name that no cell has
 (``VDEC_UNCHAIN_SPOIL=keep``, FLW-0821, "62 chained rebuffer cells left
 after remove_buffers").
 
+The flow's own target was tried on a copy of the partition of record's
+work folder (``make -f flow/flow.mk idwt-route FLOW_WORK=...``, 4 threads):
+the stage was up to date, the step ran on its database, gave the same three
+lines, replaced ``5_1_grt.odb`` and wrote its mark, and the detailed route
+started on it; that route was stopped, since the probe below had already
+routed the same database.
+
 Detailed route from the step's database
 ---------------------------------------
 
