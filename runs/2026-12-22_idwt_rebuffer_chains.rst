@@ -129,6 +129,25 @@ new ``unchain-tails`` pass, has not been run on this route (the partition's
 ECO took about two hours at 10 threads), so this route is not a database of
 record.
 
+The ECO on that route
+---------------------
+
+The flow's ECO (``flow/scripts/eco.tcl``, 6 threads, with the partition's
+new passes ``sizing buffering unchain-tails sizing``) was started on that
+route. Its lines before its own route::
+
+    eco before: setup -0.708 ns (TNS -31.96), hold -0.222 ns, slew violations 228, capacitance violations 0
+    eco sized: setup -0.708 ns (TNS -28.62), hold -0.222 ns, slew violations 74, capacitance violations 0
+    unchain-tails: 75 chained rebuffer cells behind a chain's head
+    eco repaired: setup -0.113 ns (TNS -0.49), hold 0.030 ns, slew violations 69, capacitance violations 0
+    eco edits: 327 cells new or resized, 15 removed, wires of 36627 nets destroyed
+
+On the record's route the same point read -0.431 ns (TNS -3.64) with 73
+slew pins. The ECO's buffering pass had strung 75 more chained rebuffer
+cells, which the new pass took out. What its route of every wire gives
+back is not known yet: on the record that route took -0.431 ns to -0.882
+ns.
+
 What is left on that path
 -------------------------
 
