@@ -324,3 +324,16 @@ This top is now the top's layout of record (copied to
 partition-view folders as variables, so that it is judged on the files it
 was built from (commit 0b642c4), and its whole run with ``--record`` on
 main follows below.
+
+The whole run with ``--record`` on main (commit 495d8ad's sign-off
+configuration; ``signoff run signoff/vdec_top.toml -D
+layout=build/flow/top_msig/results -D synth=build/flow/top_msig/results -D
+idwt=build/flow/idwt_msig/results --record --out build/signoff/top_msig -j
+10``) ended::
+
+    SIGNOFF OPEN vdec_top (not signed off): 25 passed; open: antenna, slack, clocks, electrical, levels
+
+with the record row written to ``runs/signoff.csv``: setup -1.401 ns,
+hold -0.306 ns, 190.2 mW, 1,364,950 um2 of cells, 61,066 cells after
+synthesis, 7.82 m of wire. Routing, DRC and LVS pass on this top; the
+open items stand in the pending rows.

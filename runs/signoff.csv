@@ -13,3 +13,17 @@ vdec_idwt,setup_slack_ns,-0.891318
 vdec_idwt,synth_cells,27411
 vdec_idwt,timed_endpoints,39696
 vdec_idwt,wire_length_um,2.76513e+06
+vdec_top,bench_cycles,101081
+vdec_top,bench_out_samples_per_kcycle,2562
+vdec_top,cell_area_um2,1.36495e+06
+vdec_top,core_area_um2,6.64988e+06
+vdec_top,die_area_um2,6.9719e+06
+vdec_top,excepted_endpoints,0
+vdec_top,exceptions,4
+vdec_top,hold_slack_ns,-0.306238
+vdec_top,period_ns,8.333
+vdec_top,power_mw,190.227
+vdec_top,setup_slack_ns,-1.40124
+vdec_top,synth_cells,61066
+vdec_top,timed_endpoints,61458
+vdec_top,wire_length_um,7.81802e+06

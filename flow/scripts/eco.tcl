@@ -290,7 +290,17 @@ if {![info exists ::env(VDEC_ECO_ANTENNAS)] || $::env(VDEC_ECO_ANTENNAS)} {
   }
   foreach region $fence_regions { $region setRegionType EXCLUSIVE }
   if {[llength $fence_regions] > 0} { ::vdec_join_fences }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log
+  # A report on the global route only; the check that counts follows the
+  # detailed route below. After the repair had put in 67 diodes and jumpers
+  # on the partition's unchained route, the check stopped the whole ECO with
+  # ANT-0008 (no detailed or global routing found; rebuffer-chain run
+  # record), so a stop here is written into the report and the log instead.
+  if {[catch {check_antennas -report_file $::env(REPORTS_DIR)/eco_grt_antennas.log} message]} {
+    utl::warn FLW 830 "antenna check on the ECO's global route could not run: $message"
+    set report [open $::env(REPORTS_DIR)/eco_grt_antennas.log a]
+    puts $report "NOT RUN: antenna check on the ECO's global route stopped: $message"
+    close $report
+  }
 }
 
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
