@@ -148,6 +148,16 @@ cells, which the new pass took out. What its route of every wire gives
 back is not known yet: on the record that route took -0.431 ns to -0.882
 ns.
 
+That ECO did not get to its route: after the antenna repair on its global
+route had put in 67 diodes and jumpers (95, 40, 4, then 0 violations), the
+antenna report on that global route stopped the script with ANT-0008 ("No
+detailed or global routing found"), so nothing was written. The report is
+only a look at the global route; the antenna check that counts follows the
+detailed route, then the antenna loop and sign-off's antenna check. Since
+ea1bbe8 the ECO catches a stop there, warns (FLW-0830) and writes ``NOT
+RUN`` and the message into ``eco_grt_antennas.log``; the run below went
+through it that way.
+
 What is left on that path
 -------------------------
 
