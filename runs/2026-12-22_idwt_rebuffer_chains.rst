@@ -168,3 +168,46 @@ step's cells at y = 850 to 890 um and 1,160 um, so ``_251_``
 (``sg13g2_xnor2_1``, the kit's only xnor size) drives 76 fF at 0.99 ns of
 slew (0.85 ns) into two wire buffers (0.63 ns). That placement, not the
 chain, is the next thing to answer.
+
+The partition rebuilt with the step (clean clone of ea1bbe8)
+------------------------------------------------------------
+
+The partition flow ran whole from a clean clone of ea1bbe8 (``make
+rtl-snapshot idwt-synth idwt-route idwt-final`` and ``make idwt-abstract``,
+``FLOW_CORES=10``, 11:50 to 15:36). Its tree stage equals the record's
+(the step read the same -0.825 -> -0.710 ns, TNS -3.51, hold 0.030 ns, 62
+chained rebuffer cells), and the route and the ECO gave::
+
+    5_2_route        ... 721 66 35 0 violations, the stage's antenna loop: 231 17 6 0
+    5_4_eco before:  setup -0.708 ns (TNS -31.96), hold -0.222 ns, slew violations 228
+    5_4_eco repaired: setup -0.113 ns (TNS -0.49), hold 0.030 ns, slew violations 69 (75 chained cells taken out)
+    FLW-0830         antenna report on the ECO's global route not run (ANT-0008), the ECO went on
+    ECO route        26177 13523 12264 592 26 0 violations
+    eco after:       setup -0.848 ns (TNS -24.57), hold -0.001 ns, slew violations 100  (flow's extraction)
+    5_5_eco_antennas 60, 5, 2 antenna nets; 100, 6, 2 diodes
+
+The route of every wire again gave back most of what the repair won on
+the extraction (-0.113 to -0.848 ns; on the record -0.431 to -0.882 ns).
+Sign-off's whole run on this layout (``signoff run signoff/vdec_idwt.toml
+-D layout=<clone>/build/flow/vdec_idwt/results --out
+build/signoff/idwt_s11 -j 8``, 16:40 to 17:00, without ``--record``)::
+
+    SIGNOFF FAIL vdec_idwt (not signed off): 18 passed; failed: gatesim, size, equiv, routing, antenna, lvs, parasitics, record; open: slack, clocks, electrical
+    setup/func/slow:        -0.468 ns on 39 endpoints, u_vlift/stage3_high[18] to ev_sat   (record: -0.891 on 31)
+    output_setup/func/slow: -0.618 ns on 34 of 441, u_vlift/u_write_low/read_ptr[0] to vl_wl_wdata[0]   (record: -0.455 on 28)
+    hold 0.016 ns; slew 99 pins over at the slow corner (record 78); clock slew 286 ps on 79 pins (record 274 ps on 70)
+    routing/lvs opens: 7 signal nets open, e.g. u_rowstore/net8136 (rebuffer8139/X does not reach fanout3602/A),
+                       u_vlift/g_even[1].u_even/net8130; the same 7 nets lack parasitics
+    antenna: 2 nets, hl_hi_rdata[17] on Metal2 at hold8184/A (ratio 427), bist_bm[29] on Metal3 at hold6999/A (415)
+
+The size, equivalence and gate-simulation items stopped with an error
+because the call named no ``synth`` folder (the configuration's default
+points into main's own build folder, which was empty on this machine);
+they are errors of the call, not findings on the layout. DRC passed.
+
+The step took the partition's core setup from -0.891 to -0.468 ns, but
+the output setup is worse (-0.618 ns), and the layout has 7 open nets on
+rebuffer and fanout cells in the even steps and the row store and 2
+antenna nets, so it is not taken as the database of record. Where the
+opens come from (the ECO's route, or the antenna loop's incremental
+routes) has not been read yet.
