@@ -27,6 +27,8 @@ if {$level eq "vdec_top"} {
     s_axil_* top
     bist_* top
     scan_* bottom
+    clk right
+    axil_clk right
     * left
   }
   set top_layer TopMetal1

@@ -25,6 +25,7 @@ set partition_top [expr {[ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_micro
 set partition_left [expr {[ord::dbu_to_microns [$core xMax]] - [ord::dbu_to_microns [$partition_master getWidth]]}]
 
 set west {}
+set clocks {}
 set east {}
 set axil {}
 set bist {}
@@ -36,16 +37,23 @@ foreach bterm [$block getBTerms] {
     s_axil_* { lappend axil $name }
     bist_* { lappend bist $name }
     scan_* { lappend south $name }
+    clk - axil_clk { lappend clocks $name }
     default { lappend west $name }
   }
 }
 
-# Codestream, clocks and resets, level with the FIFO pair's channel in the
+# Codestream and resets, level with the FIFO pair's channel in the
 # south-west corner (macros.tcl)
 set_io_pin_constraint -pin_names $west -region left:10.0-520.0
 
+# Clocks on the east edge just above the partition, so that its clock pin is
+# near the port and the top's tree does not reach it 1.4 ns after its own
+# registers. axil_clk sits beside clk, since the AXI clock is timed as
+# generated from clk with no skew between the ports.
+set_io_pin_constraint -pin_names $clocks -region right:[expr {$partition_top + 13.0}]-[expr {$partition_top + 23.0}]
+
 # Pixel stream
-set_io_pin_constraint -pin_names $east -region right:[expr {$partition_top + 20.0}]-[expr {$die_height - 10.0}]
+set_io_pin_constraint -pin_names $east -region right:[expr {$partition_top + 40.0}]-[expr {$die_height - 10.0}]
 
 # Register slave and BIST, north edge
 # The AXI-Lite pins sit between the count store in the north-west corner
