@@ -1,13 +1,16 @@
 // Sivash-VDEC top-level testbench
-module vdec_tb;
+
+// Array sizes: workload has the most beats and largest_count the most words
+// of the committed cases. A full-height picture needs both raised with -G.
+module vdec_tb #(
+  parameter int MAX_WORDS = 16384,
+  parameter int MAX_BEATS = 65536
+);
   import vdec_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Array sizes: workload has the most beats, largest_count the most words
-  localparam int MAX_WORDS = 16384;
-  localparam int MAX_BEATS = 65536;
   localparam int MAX_PICTURES = 8;
   localparam int MAX_HYPOTHESES = 8;
   localparam int MAX_RETURNS = 16;
@@ -148,6 +151,7 @@ module vdec_tb;
   // Run bookkeeping
   string test_name;
   string case_name;
+  string case_folder;
   int error_count;
   bit finished;
   bit powered;
@@ -231,7 +235,7 @@ module vdec_tb;
     int beat;
     int starts;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_folder, "/", name, "/"};
     case_name = name;
     require_file({folder, "stream.hex"});
     require_file({folder, "pixels.hex"});
@@ -1258,9 +1262,22 @@ module vdec_tb;
 
   // Runs
   task automatic run_workload();
+    string name;
     longint span;
     longint rate;
-    decode_case("workload");
+
+    if (!$value$plusargs("case=%s", name))
+      name = "workload";
+    load_case(name);
+
+    // Four cycles a beat, so that a full-height picture (about 1.6 cycles a beat) can finish
+    if (watchdog_limit < 4 * longint'(case_beats))
+      watchdog_limit = 4 * longint'(case_beats);
+
+    start_case(100, 100, 1);
+    wait_case_done();
+    finish_case();
+
     span = last_beat_cycle - first_beat_cycle;
     if (span <= 0)
       fatal("workload shows no span of beats");
@@ -1735,6 +1752,8 @@ module vdec_tb;
       test_name = "none";
     if (!$value$plusargs("seed=%d", base_seed))
       base_seed = 32'd1;
+    if (!$value$plusargs("case_folder=%s", case_folder))
+      case_folder = "tests/cases";
 
     power_on();
     case (test_name)
