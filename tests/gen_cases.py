@@ -106,13 +106,21 @@ def bad_picture(width=64, **settings):
 
 # Cases
 
-def case_workload():
-    case = Case("workload")
-    source = natural_picture(1920, 64, 1)
+def workload(name, height):
+    case = Case(name)
+    source = natural_picture(1920, height, 1)
     params = EncodeParams(slice_height=2, target_bpp=3.0,
                           count_mode=mixed_modes, significance=alternate)
     case.add(encoder.build(*source, params), source=source)
     return case
+
+
+def case_workload():
+    return workload("workload", 64)
+
+
+def case_workload_1080():
+    return workload("workload_1080", 1080)
 
 
 def case_small_raw():
@@ -299,6 +307,12 @@ CASES = [
     case_backpressure,
 ]
 
+# Written only when named, and never under tests/cases: the full-height
+# workload is about 16 MB of hex
+EXTRA_CASES = [
+    case_workload_1080,
+]
+
 
 # Checking and writing
 
@@ -363,12 +377,19 @@ def write_case(folder, case, words, sops, result):
 
 
 def main():
+    known = {build.__name__.removeprefix("case_"): build for build in CASES + EXTRA_CASES}
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("names", nargs="*", metavar="case",
+                        help=f"cases to write (default: every case of tests/cases), of {', '.join(known)}")
     arguments = parser.parse_args()
+    for name in arguments.names:
+        if name not in known:
+            parser.error(f"no case {name}")
+    chosen = [known[name] for name in arguments.names] or CASES
 
     print(f"{'case':<14} {'words':>6} {'beats':>6} {'pics':>4} {'status':>6} {'done':>4}")
-    for build_case in CASES:
+    for build_case in chosen:
         case = build_case()
         words, sops, result = run_model(case)
         check(case, result)
