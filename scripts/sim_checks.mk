@@ -1,10 +1,10 @@
-# Scan shift and reset X simulations, included by the root Makefile
+# Scan shift, reset X and full-height workload simulations, included by the root Makefile
 SIM_CHECKS_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 ROOT ?= $(abspath $(dir $(SIM_CHECKS_MK))/..)
 SIM_WORK ?= $(ROOT)/build/sim_checks
 SIM_SCRIPTS := $(ROOT)/scripts
 
-.PHONY: scan-shift scan-shift-idwt scan-shift-top scan-shift-bad reset-x reset-x-bad
+.PHONY: scan-shift scan-shift-idwt scan-shift-top scan-shift-bad reset-x reset-x-bad workload-full
 
 # Scan shift inputs. A netlist given as SCAN_*_NETLIST is used instead of
 # writing one from the database.
@@ -76,3 +76,13 @@ reset-x-bad:
 	  echo "reset-x-bad: the check failed, but not on an unknown output"; exit 1; fi; \
 	echo "reset-x-bad: the check failed without the reset of $(RESET_X_BAD_REGISTER), as it should:"; \
 	grep -E '^RESET-X FAIL (in reset|after release): ' $(SIM_WORK)/reset_x_bad.log
+
+# Workload run on a 1920 x 1080 picture, outside CI. The case is generated in
+# the work folder, not under tests/cases, and the bench has its own build there.
+WORKLOAD_WORK ?= $(ROOT)/build/workload_full
+WORKLOAD_CASE ?= workload_1080
+WORKLOAD_JOBS ?= 3
+
+workload-full:
+	WORK=$(WORKLOAD_WORK) CASE=$(WORKLOAD_CASE) JOBS=$(WORKLOAD_JOBS) PYTHON=$(PYTHON) \
+	  bash $(SIM_SCRIPTS)/workload_full.sh
