@@ -1,10 +1,10 @@
 // Vertical engine: sweeps the regions of a precinct one word, four positions, a cycle.
 // A word is reserved once s, d and x[2n-2] are waiting in their FIFOs, and its
 // d[n-1] is read from the row store at once; the FIFO heads are taken into flops
-// the next cycle, so both arrive together. The even step writes x[2n] to region
-// r, the odd step a cycle later writes x[2n-1] to region !r, and d goes to the
-// row store. After the sweep the rows are queued, a picture's last precinct gets
-// its second sweep, and the precinct is retired.
+// the next cycle, so both arrive together. Both lifting steps end in a register,
+// from which x[2n] is written to region r and, a cycle later, x[2n-1] to region
+// !r, and d goes to the row store. After the sweep the rows are queued, a
+// picture's last precinct gets its second sweep, and the precinct is retired.
 module vdec_vlift (
   input  logic        clk,
   input  logic        rst_n,
@@ -96,8 +96,8 @@ module vdec_vlift (
   import vdec_pkg::*;
 
   localparam int READ_DEPTH = 9;
-  localparam int LOW_DEPTH = 4;
-  localparam int HIGH_DEPTH = 5;
+  localparam int LOW_DEPTH = 5;
+  localparam int HIGH_DEPTH = 7;
   localparam logic [10:0] REGION = 11'(REGION_WORDS);
 
   typedef enum logic [2:0] {
@@ -179,13 +179,15 @@ module vdec_vlift (
   logic       stage2_valid;
   logic       stage2_gap;
   logic       stage3_valid;
+  logic       stage4_valid;
 
   logic [LOW_DEPTH-1:0]  wl_valid;
   logic [HIGH_DEPTH-1:0] wh_valid;
   logic [1:0]            rs_valid;
 
   assign take = state == IDLE && take_valid;
-  assign sweep_done = reserve_word == end_words && !stage1_valid && !stage2_valid && !stage3_valid;
+  assign sweep_done = reserve_word == end_words && !stage1_valid && !stage2_valid && !stage3_valid
+                   && !stage4_valid;
   assign drained = !wl_valid[0] && !wh_valid[0] && !rs_valid[0] && vl_wl_idle && vl_wh_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -426,14 +428,14 @@ module vdec_vlift (
   // that queue to empty.
 
   logic [1:0] pending;
-  logic [1:0] inflight;
+  logic [2:0] inflight;
   logic       inputs_ready;
   logic       room;
   logic       reserve;
   logic       gap;
 
-  assign pending = 2'(stage1_valid) + 2'(stage2_valid);
-  assign inflight = pending + 2'(stage3_valid);
+  assign pending = 2'(stage1_valid) + 2'(stage2_valid) + 2'(stage3_valid);
+  assign inflight = 3'(pending) + 3'(stage4_valid);
   assign inputs_ready = lo_valid[3'(stage1_valid)]
                      && (!reads_high || hi_valid[3'(stage1_valid)])
                      && (!reads_previous || xp_valid[3'(stage1_valid)]);
@@ -556,7 +558,28 @@ module vdec_vlift (
     );
   end
 
-  assign sat = stage3_valid && (stage3_sat || (odd_sat != '0 && !stage3_gap && writes_odd));
+  logic [63:0] stage4_odd;
+  logic        stage4_write;
+  logic        stage4_sat;
+
+  // The odd step ends in a register, so neither the write FIFO nor SATURATE
+  // sees its adder. writes_odd goes along with the word because it changes
+  // between sweeps.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+      stage4_odd <= '0;
+      stage4_write <= 1'b0;
+      stage4_sat <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid && !abort;
+      stage4_odd <= odd_value;
+      stage4_write <= writes_odd;
+      stage4_sat <= stage3_sat || (odd_sat != '0 && !stage3_gap && writes_odd);
+    end
+  end
+
+  assign sat = stage4_valid && stage4_sat;
 
   // ---------------------------------------------------------------------------
   // Writes, each stream in word order from the region start
@@ -569,13 +592,16 @@ module vdec_vlift (
   logic        store_direct;
   logic        store_queue;
 
+  // x[2n] is pushed from stage 3 so that it stays one cycle ahead of x[2n-1].
+  // Pushed from the adder, it would lead by two and meet the reads in the
+  // same banks more often.
   vdec_idwt_fifo #(.WIDTH(64), .DEPTH(LOW_DEPTH)) u_write_low (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .clear     (abort),
-    .push      (stage2_valid && !second),
-    .push_data (even_value),
+    .push      (stage3_valid && !second),
+    .push_data (stage3_even),
     .pop       (vl_wl_req && vl_wl_ready),
     .valid     (wl_valid),
     .head      (wl_head)
@@ -586,8 +612,8 @@ module vdec_vlift (
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .clear     (abort),
-    .push      (stage3_valid && writes_odd),
-    .push_data (odd_value),
+    .push      (stage4_valid && stage4_write),
+    .push_data (stage4_odd),
     .pop       (vl_wh_req && vl_wh_ready),
     .valid     (wh_valid),
     .head      (wh_head)
