@@ -1,7 +1,11 @@
-// FIFO on clock-gated entries, with a thermometer of valid entries
+// FIFO on clock-gated entries, with a thermometer of valid entries.
+// With HEAD_FLOP set, the oldest word sits in a register of its own and the
+// other DEPTH - 1 wait behind it, so head comes from a flop with no read mux
+// and the FIFO keeps its size.
 module vdec_idwt_fifo #(
   parameter int WIDTH = 64,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit HEAD_FLOP = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,10 +20,13 @@ module vdec_idwt_fifo #(
   output logic [WIDTH-1:0] head
 );
 
-  localparam int PW = $clog2(DEPTH);
+  localparam int SLOTS = HEAD_FLOP ? DEPTH - 1 : DEPTH;
+  localparam int PW = $clog2(SLOTS);
 
   logic [PW-1:0] write_ptr;
   logic [PW-1:0] read_ptr;
+  logic          store;
+  logic          unload;
 
   // Occupancy and pointers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -37,25 +44,25 @@ module vdec_idwt_fifo #(
       end else if (pop && !push) begin
         valid <= {1'b0, valid[DEPTH-1:1]};
       end
-      if (push) begin
-        write_ptr <= write_ptr == PW'(DEPTH - 1) ? '0 : write_ptr + 1'b1;
+      if (store) begin
+        write_ptr <= write_ptr == PW'(SLOTS - 1) ? '0 : write_ptr + 1'b1;
       end
-      if (pop) begin
-        read_ptr <= read_ptr == PW'(DEPTH - 1) ? '0 : read_ptr + 1'b1;
+      if (unload) begin
+        read_ptr <= read_ptr == PW'(SLOTS - 1) ? '0 : read_ptr + 1'b1;
       end
     end
   end
 
   // Entries, each loaded on its own gated clock
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [SLOTS-1:0][WIDTH-1:0] entry;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] value;
 
     vdec_clkgate u_gate (
       .clk     (clk),
-      .en      (push && write_ptr == PW'(i)),
+      .en      (store && write_ptr == PW'(i)),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -71,6 +78,38 @@ module vdec_idwt_fifo #(
     assign entry[i] = value;
   end
 
-  assign head = entry[read_ptr];
+  // Head
+  if (HEAD_FLOP) begin : g_head_flop
+    logic             head_clk;
+    logic             load_head;
+    logic [WIDTH-1:0] head_value;
+
+    // A push goes straight to the head register when the head is empty, or
+    // leaves in this cycle with nothing queued behind it
+    assign load_head = push && !valid[0] || pop && (valid[1] || push);
+    assign store = push && valid[0] && (!pop || valid[1]);
+    assign unload = pop && valid[1];
+
+    vdec_clkgate u_gate (
+      .clk     (clk),
+      .en      (load_head),
+      .test_en (scan_en),
+      .gclk    (head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_value <= '0;
+      end else begin
+        head_value <= valid[1] ? entry[read_ptr] : push_data;
+      end
+    end
+
+    assign head = head_value;
+  end else begin : g_head_mux
+    assign store = push;
+    assign unload = pop;
+    assign head = entry[read_ptr];
+  end
 
 endmodule

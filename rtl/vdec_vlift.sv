@@ -595,7 +595,7 @@ module vdec_vlift (
   // x[2n] is pushed from stage 3 so that it stays one cycle ahead of x[2n-1].
   // Pushed from the adder, it would lead by two and meet the reads in the
   // same banks more often.
-  vdec_idwt_fifo #(.WIDTH(64), .DEPTH(LOW_DEPTH)) u_write_low (
+  vdec_idwt_fifo #(.WIDTH(64), .DEPTH(LOW_DEPTH), .HEAD_FLOP(1'b1)) u_write_low (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -607,7 +607,7 @@ module vdec_vlift (
     .head      (wl_head)
   );
 
-  vdec_idwt_fifo #(.WIDTH(64), .DEPTH(HIGH_DEPTH)) u_write_high (
+  vdec_idwt_fifo #(.WIDTH(64), .DEPTH(HIGH_DEPTH), .HEAD_FLOP(1'b1)) u_write_high (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
