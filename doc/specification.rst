@@ -439,6 +439,33 @@ After a picture's last precinct, once the formatter has finished row
 ``x[2n-1]`` (at once when that precinct is also the first), a second sweep
 writes ``x[2n+1] = d + x[2n]`` into region ``!r``.
 
+A word is reserved in cycle ``t`` once its ``s``, ``d`` and ``xp`` wait in
+the read FIFOs and both write FIFOs have room for it and for every word
+still in the stages. Its ``dp`` is read from the row store in the same
+cycle, and the word then moves through four register stages:
+
+====== ==============================================================
+cycle  work
+====== ==============================================================
+t      word reserved, ``dp`` read from the row store
+t+1    heads of the read FIFOs taken into registers
+t+2    even step, ``d`` written to the row store
+t+3    odd step, ``x[2n]`` pushed into its write FIFO
+t+4    ``x[2n-1]`` pushed into its write FIFO, its saturation taken
+       into ``ev_sat``
+====== ==============================================================
+
+Both lifting steps end in a register, so no write FIFO and no saturation
+flag is fed from an adder. ``x[2n]`` could be pushed at ``t+2`` straight
+from the even step, but it waits a cycle to stay one cycle ahead of
+``x[2n-1]``, because a lead of two cycles puts more writes into the banks
+being read. The write FIFOs hold 5 words of ``x[2n]`` and 7 of
+``x[2n-1]``, which covers the three and four stages in flight and the
+bank stalls at full rate. Each keeps its oldest word in a register, so the
+``vl_wl`` and ``vl_wh`` data leave the partition straight from flops. A
+sweep is complete once its last word has left stage 4, and an abort clears
+every stage.
+
 Both writes of a word leave together, an odd number of words behind the
 reads of that word, with one stall for the whole step. The reads of word
 ``j`` use banks ``(j + 2r) & 3`` and ``(j + 2r + 2) & 3``, so writes an odd
