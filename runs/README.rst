@@ -525,3 +525,21 @@ diagnosis and the fix.
      - -
      - -
      - ``2026-12-22_idwt_rebuffer_chains``
+   * - top, timing-driven placement at 0.55, east clock pins, partition tree views (955fb19)
+     - global route with repair and fallback, estimates
+     - -0.143
+     - -228.8
+     - +0.030
+     - 111
+     - -
+     - -
+     - ``2026-12-22_top_placement_modes``
+   * - top, the same with the routability mode at 0.62 (955fb19, not adopted)
+     - global route with repair and fallback, estimates
+     - -0.780
+     - -258.8
+     - -0.334
+     - 474
+     - -
+     - -
+     - ``2026-12-22_top_placement_modes``

@@ -60,17 +60,18 @@ export MIN_ROUTING_LAYER = Metal2
 # overflowed there (runs/2026-12-20_top_column_channels.rst).
 export MAX_ROUTING_LAYER = TopMetal1
 
-# Placement. Timing-driven global placement stalled in its first virtual
-# repair at the top (stub netlist, 15,800 nets untouched after 8 minutes), so
-# the top is placed for wire length and repaired in the resize step.
+# Placement. Timing-driven at a density of 0.55, for wire length alone
+# otherwise. Against the layout of record (0.62, timing-driven mode off),
+# the global route after the tree left 111 overflows instead of 377, all of
+# them at the west mouths of two bank channels, and setup after its repair
+# read -0.143 ns (-0.130 ns); the north-east quarter took cells and the strip
+# was no longer packed. The routability mode on top of it inflated the cells
+# by 99% and spread them over the whole die: 474 overflows, 12% more wire
+# and -0.780 ns (top placement modes run record). The timing-driven placement
+# takes about 18 minutes at 3 threads.
 # The bank channel fences hold their wrappers at about 59% of their rows
-export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
-# Placement for wire length alone. The routability mode inflated the cells by
-# 95% (122% when judged by the global router) and spread them over the whole
-# free area. Without it the global route probe ended with 649 overflows
-# after ten rounds and the placed estimate at -4.78 ns (TNS -1,727), against
-# -6.26 ns (TNS -7,184) with the inflation (top placement timing run record).
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # The strip between the column and the partition is screened during global
 # placement (flow/vdec_top/strip_screen.tcl); the screen goes before the
