@@ -422,17 +422,21 @@ that run; the others are open.
        the FIFO pair as built.
      - None needed.
 
-Review of the east-edge clock port (proposed)
----------------------------------------------
+Review of the east-edge clock port
+----------------------------------
 
 The partition's clock pin lies 3.9 mm from the clock ports on the west
 edge, so its registers switch about 1.4 ns after the top's (top compact
-tree run record). The proposed fix moves ``clk`` to the east edge just
-north of the partition. The change was worked through against the
-statement of work and the design documents, without running the flow, and
-is not made yet. The estimate for the partition's pin is about 0.45 ns
-from the east port, within its target of 0.62 ns, and the top's own tree
-is not expected to get later. Every F row is open.
+tree run record). The fix moves ``clk`` to the east edge just north of the
+partition. The change was worked through against the statement of work
+and the design documents, without running the flow, and then made (commit
+955fb19): ``clk`` and ``axil_clk`` sit together on the east edge 13 to
+23 um above the partition, and the pixel port starts 40 um above it. On
+the first tree with the new pins the partition's pin was clocked at
+1.019 ns and the top's registers at 3.595 ns on average, so the
+partition's registers switch about 0.05 ns after the top's (top placement
+modes run record). F4 is closed by the pin plan and the floorplan check.
+F1 to F3 stay open until a routed top on these pins is timed.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +491,9 @@ is not expected to get later. Every F row is open.
      - Give the clocks their own group at about 1,495 to 1,505 um and
        start ``m_axis_*`` 20 um higher. Keep ``rst_n`` and ``axil_rst_n``
        on the west edge.
-     - Floorplan check and its spoilt copy after the pin change.
+     - Floorplan check and its spoilt copy after the pin change: on the
+       first placement with the new pins the check passed and the spoilt
+       copy failed, among others with ``axil_clk`` off the east edge.
 
 Review of the partition's clock gate copies (trial, not adopted)
 ----------------------------------------------------------------
@@ -567,3 +573,92 @@ chains' order, lengths and clocks are unchanged (shift hold +0.017 ns). Not
 checked: equivalence and timing after routing (no routed database), power on
 the real workload, and the ``scan_en`` switching paths, which no constraint
 file times.
+
+Review of the pipelined odd step
+--------------------------------
+
+The partition missed setup by 0.891 ns through the vertical engine's odd
+step, so a fourth stage now registers the odd step's result and its
+saturation flag, the x[2n] write moves one stage later to keep its lead of
+one word, the write FIFOs grow to 5 and 7 words, and the two write FIFOs
+hold their oldest word in a head register so that ``vl_wl_wdata`` and
+``vl_wh_wdata`` come from flops (commits 45784d4, c0b0c2f, d65491e). The
+change was worked through against the statement of work alone, cycle by
+cycle, with the partition's benches, a FIFO test against a queue model
+(200,000 cycles at depths 3, 5 and 7) and depth variants of the workload.
+No functional fault was found. The cases that came out correct include an
+abort with a word in every stage, the last word of a sweep into the next,
+back-pressure on both write ports with the head register refilling, and
+the gap words' saturation mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - At full rate three words are in flight ahead of the x[2n] FIFO, so
+       it keeps no word of slack, and a single cycle of ``vl_wl_ready`` low
+       stops the next reservation. The specification says both FIFOs
+       absorb a bank stall.
+     - moderate
+     - A depth of 6 gave 2,608 samples per kcycle against 2,583 at 5. Open:
+       the partition now being built has 5, and the specification must
+       give each FIFO's slack.
+     - Workload figure at depths 5 and 6 (2,583 and 2,608).
+   * - H2
+     - The specification's reason for the one-word lead is wrong. With
+       962 words a region (2 mod 4), a lead of two puts the two writes of
+       a word in one bank, and the text elsewhere and row C5 still say
+       that both writes leave together.
+     - minor
+     - Rewrite the reason from the bank arithmetic and correct C5. Open.
+     - Workload without the lead (2,578) against with it (2,583).
+   * - H3
+     - A saturating word in stage 3 in the cycle of an abort is no longer
+       flagged, while one in stage 4 still is. The interface document does
+       not say which saturations of an aborted picture are reported, and
+       no bench checks SATURATE after an abort.
+     - minor
+     - State in the interface document that saturations of an aborted
+       picture may or may not set SATURATE. Open.
+     - None yet.
+   * - H4
+     - ``vl_wl_ready`` and ``vl_wh_ready`` (3.0 ns input budget) now reach
+       the clock-gate enables of the head register and the FIFO entries,
+       which close earlier than a register's data input.
+     - moderate
+     - Confirmed at the partition's tree stage: the worst path after
+       repair ends at ``u_vlift/u_write_low/g_head_flop.u_gate`` GATE,
+       -0.222 ns (against -0.329 ns at ``ev_sat`` before the change). Open.
+     - The partition's routed setup on these paths.
+   * - H5
+     - ``stage4_write`` always equals ``writes_odd`` while stage 4 holds a
+       word, since ``writes_odd`` changes only in IDLE or WAIT_ROW, so the
+       flop is redundant and a mutant of it cannot be killed.
+     - minor
+     - Push on ``stage4_valid && writes_odd`` and drop the flop, or reword
+       its comment. Open.
+     - Mutant run after the change.
+   * - H6
+     - ``HEAD_FLOP`` with a depth of 2 does not elaborate. No instance uses
+       it.
+     - minor
+     - An elaboration error for a depth below 3. Open.
+     - Elaboration of a depth-2 instance must fail with that message.
+   * - H7
+     - The README, the unit bench's README (977 vertical cycles, now 978),
+       the specification's stage table (both steps' saturations reach
+       ``ev_sat`` at t+4) and its room rule (the row-store queue and
+       ``rs_hold``) no longer match the RTL.
+     - minor
+     - Correct the documents. Open.
+     - None needed.
+
+Not checked in this review: synthesis and timing of the new logic beyond
+the tree stage (H4), mutants, gate-level and scan-shift simulation on a
+netlist with the change, and the full-height workload.

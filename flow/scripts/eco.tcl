@@ -61,7 +61,30 @@ proc eco_figures {tag} {
     $tag $setup $tns $hold $slew $cap]
 }
 
-eco_extract before
+# The first extraction runs in a session of its own on the same database.
+# In this session it would drop the router's patch wires from every net,
+# and the nets whose wires the ECO keeps would then reach the router with
+# minimum-area errors.
+proc eco_extract_apart {tag odb} {
+  set spef $::env(RESULTS_DIR)/eco_$tag.spef
+  set script $::env(RESULTS_DIR)/eco_extract_$tag.tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  file delete -force $spef
+  if {[catch {exec openroad -exit -no_init -threads $::env(NUM_CORES) $script >& $::env(LOG_DIR)/5_4_eco_extract_$tag.log} message]} {
+    utl::error FLW 831 "ECO extraction of $odb failed: $message (log 5_4_eco_extract_$tag.log)"
+  }
+  if {![file exists $spef]} {
+    utl::error FLW 832 "ECO extraction of $odb wrote no $spef"
+  }
+  eco_read_spef $tag
+}
+
+eco_extract_apart before $::env(RESULTS_DIR)/$eco_in
 eco_figures before
 
 # The state of every cell and the pins of every net before the edits,
