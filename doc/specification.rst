@@ -693,13 +693,20 @@ the request and holds until the next read returns. For the 32-bit macros
 bits 31:0 are used and ``bist_dout[63:32]`` is zero; for the 256-word FIFO
 macros address bit 8 is ignored.
 
-Each wrapper drops BIST accesses in the two cycles after its source
-changes between the core and BIST, or between BIST selected and not
-selected: a BIST access sampled in the cycle of a change of ``bist_en`` or
-``bist_sel`` or in the cycle after it is dropped. A 1P wrapper may perform
-one last registered core request in the first of those cycles. The core stall starts
-with the sample of ``bist_en`` high and ends two cycles after the sample of
-it low. Contents left by BIST writes are not restored.
+A BIST access sampled in the cycle of a change of ``bist_en`` or
+``bist_sel``, or in the cycle after it, is dropped. These guard cycles keep
+``MEN`` low for at least one cycle whenever a macro's pins pass between the
+core and BIST, as the macro's datasheet requires. A precinct bank may
+perform one last registered core request in the first guard cycle. The
+core stall starts with the sample of ``bist_en`` high and ends two cycles
+after the sample of it low. Contents left by BIST writes are not restored.
+
+The 2P wrappers register the BIST bus beside their macros and apply the
+guard themselves. The precinct buffer instead muxes BIST into the banks'
+request path before the request registers (see SRAM wrappers), so a bank
+channel carries one request bus for each macro and the BIST bit mask,
+and not the BIST bus. The buffer computes the guard once for all eight
+banks.
 
 
 Units and internal interfaces
@@ -723,21 +730,16 @@ SRAM wrappers
 ~~~~~~~~~~~~~
 
 ``vdec_sram_1p512x64``, ``vdec_sram_2p512x32`` and ``vdec_sram_2p256x32``
-each wrap one macro, tie ``A_DLY``/``B_DLY`` to 1 and the ``*_BIST_*`` pins
-off, and carry a parameter ``ID`` (the ``bist_sel`` value). In the 2P
-wrappers a request driven in cycle ``t`` is sampled by the macro at the end
-of ``t``, and read data is in the wrapper's capture flops, and so on
-``rdata``, from cycle ``t+2`` until the next read. The 1P wrapper first
-registers a core request beside the macro, because the precinct buffer's
-arbiters sit across the column from the banks. Its macro samples the
-request at the end of ``t+1`` and its read data is on ``rdata`` from
-``t+3``. ``hold`` is high in every cycle in which the wrapper ignores core
-requests (BIST, and the guard cycles), and the unit must not count a
-request issued in such a cycle. A 1P core request accepted in the last
-cycle before ``hold`` rises reaches the pins in the first guard cycle,
-where BIST ``MEN`` is low, and is performed there. The buffer keeps its
-own copy of ``hold`` beside the arbiters, built from ``bist_en`` in the
-same way.
+each wrap one macro and tie ``A_DLY``/``B_DLY`` to 1 and the ``*_BIST_*``
+pins off.
+
+The 2P wrappers carry a parameter ``ID`` (the ``bist_sel`` value) and take
+the BIST bus themselves. A request driven in cycle ``t`` is sampled by the
+macro at the end of ``t``, and read data is in the wrapper's capture flops,
+and so on ``rd_data``, from cycle ``t+2`` until the next read. ``hold`` is
+high in every cycle in which the wrapper ignores core requests (BIST, and
+the guard cycles), and the unit must not count a request issued in such a
+cycle.
 
 ========================= ===== ================================================
 port                      dir   meaning
@@ -746,15 +748,38 @@ clk, rst_n                in
 bist_en, bist_sel[3:0]    in    BIST bus from ``vdec_bist``, registered at the
 bist_men, bist_wen        in    north edge; the wrapper registers what it uses
 bist_ren, bist_addr[8:0]  in    once more beside the macro
-bist_din[DW-1:0]          in
-bist_bm[DW-1:0]           in
+bist_din[31:0]            in
+bist_bm[31:0]             in
 hold                      out   core requests ignored this cycle
-req, we, addr, wdata,     in    1P core port (``wmask`` per bit)
-wmask
-wr_req, wr_addr, wr_data, in    2P write port (macro port A)
+wr_req, wr_addr, wr_data, in    write port (macro port A)
 wr_mask
-rd_req, rd_addr           in    2P read port (macro port B)
-rdata / rd_data [DW-1:0]  out   capture flops
+rd_req, rd_addr           in    read port (macro port B)
+rd_data[31:0]             out   capture flops
+========================= ===== ================================================
+
+The 1P wrapper has one request port and no BIST logic, because the
+precinct buffer's arbiters sit across the column from the banks. It
+registers the request beside the macro, the macro samples a request driven
+in cycle ``t`` at the end of ``t+1``, and read data is on ``rdata`` from
+``t+3`` until the next read. ``vdec_pbuf_pair`` drives the request from the
+granted client or, when no client is granted and ``bist_sel`` selects the
+macro, from the BIST bus. ``bist`` then takes the macro's write mask from
+``bist_bm``, which the pair registers once for both of its macros, since
+BIST selects one macro at a time. The arbiters grant nothing from the
+second cycle of ``bist_en`` until two cycles after it falls, and a grant in
+the first cycle wins over BIST, whose access in that cycle is a guard cycle
+anyway.
+
+========================= ===== ================================================
+port                      dir   meaning
+========================= ===== ================================================
+clk, rst_n                in
+men, wen, ren             in    macro enables, as on the pins
+addr[8:0], wdata[63:0]    in
+lanes[3:0]                in    core write mask, one bit a coefficient
+bist                      in    take the write mask from ``bist_bm``
+bist_bm[63:0]             in    BIST bit mask, registered in the pair
+rdata[63:0]               out   capture flops
 ========================= ===== ================================================
 
 Each unit that holds macros registers ``bist_rdata`` from the selected

@@ -1,13 +1,14 @@
 // BIST port at the north edge. Every input is registered here each cycle and
-// fanned out to the SRAM wrappers, which register it once more beside their
-// macros. The units return read data from their selected macro, and the OR of
-// those words is loaded onto bist_dout when a read falls due, so core traffic
-// and dropped reads never show on the port.
+// fanned out to the units, which register it once more beside their macros:
+// the 2P wrappers in a BIST stage of their own, the precinct buffer in its
+// banks' request registers. The units return read data from their selected
+// macro, and the OR of those words is loaded onto bist_dout when a read falls
+// due, so core traffic and dropped reads never show on the port.
 //
 // A read sampled by the port flops at edge 0 reaches bist_dout at edge 5,
 // through these stages:
 //   edge 0  port flops here (b_*)
-//   edge 1  local stage in the wrapper
+//   edge 1  wrapper's BIST stage or bank request register
 //   edge 2  macro samples the request
 //   edge 3  wrapper capture flops
 //   edge 4  bist_rdata register in the unit

@@ -328,9 +328,9 @@ module vdec_pbuf (
     .row_done_region (row_done_region)
   );
 
-  // Bank hold. Every wrapper raises its hold from bist_en seen one to three
-  // cycles back, so one copy here serves all eight arbiters and keeps the
-  // request cone out of the macro channels.
+  // Bank hold, from bist_en seen one to three cycles back. The arbiters keep
+  // granting in the first cycle of bist_en, so the BIST enable never reaches
+  // the request logic combinationally.
   logic [1:0] bist_en_q;
   logic       hold_q;
   logic [7:0] hold;
@@ -346,6 +346,37 @@ module vdec_pbuf (
   end
 
   assign hold = {8{hold_q}};
+
+  // BIST guard. An access in the cycle of a change of bist_en or bist_sel, or
+  // in the cycle after, is dropped, so MEN stays low for at least one cycle
+  // on either side of a change of source at every macro.
+  logic       bist_en_prev;
+  logic [3:0] bist_sel_prev;
+  logic       bist_changed;
+  logic       bist_changed_q;
+  logic       bist_go;
+  logic [7:0] bist_hit;
+
+  assign bist_changed = (bist_en != bist_en_prev) || (bist_sel != bist_sel_prev);
+  assign bist_go = bist_en && bist_men && !bist_changed && !bist_changed_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_prev <= 1'b0;
+      bist_sel_prev <= '0;
+      bist_changed_q <= 1'b0;
+    end else begin
+      bist_en_prev <= bist_en;
+      bist_sel_prev <= bist_sel;
+      bist_changed_q <= bist_changed;
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      bist_hit[m] = bist_en && bist_sel == 4'(m);
+    end
+  end
 
   // Bank arbitration; macro m is half m[2], bank m[1:0]
   logic [CLIENTS-1:0]        eligible;
@@ -387,12 +418,12 @@ module vdec_pbuf (
 
   generate
     for (genvar p = 0; p < 4; p++) begin : g_pair
-      vdec_pbuf_pair #(.BANK(2'(p)), .CLIENTS(CLIENTS), .WRITERS(WRITERS)) u_pair (
+      vdec_pbuf_pair #(.CLIENTS(CLIENTS), .WRITERS(WRITERS)) u_pair (
         .clk        (clk),
         .rst_n      (rst_n),
-        .bist_en    (bist_en),
-        .bist_sel   (bist_sel),
-        .bist_men   (bist_men),
+        .bist_hit_a (bist_hit[p]),
+        .bist_hit_b (bist_hit[4+p]),
+        .bist_go    (bist_go),
         .bist_wen   (bist_wen),
         .bist_ren   (bist_ren),
         .bist_addr  (bist_addr),

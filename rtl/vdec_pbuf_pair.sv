@@ -1,15 +1,14 @@
-// One bank index of both buffer halves: the two macros, their request muxes and capture
+// One bank index of both buffer halves: the two macros and their request muxes
 module vdec_pbuf_pair #(
-  parameter logic [1:0] BANK = 2'd0,
   parameter int CLIENTS = 11,
   parameter int WRITERS = 5
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
 
-  input  logic                      bist_en,
-  input  logic [3:0]                bist_sel,
-  input  logic                      bist_men,
+  input  logic                      bist_hit_a,
+  input  logic                      bist_hit_b,
+  input  logic                      bist_go,
   input  logic                      bist_wen,
   input  logic                      bist_ren,
   input  logic [8:0]                bist_addr,
@@ -35,8 +34,6 @@ module vdec_pbuf_pair #(
   logic [63:0] wdata_b;
   logic [3:0]  lanes_a;
   logic [3:0]  lanes_b;
-  logic [63:0] wmask_a;
-  logic [63:0] wmask_b;
 
   always_comb begin
     addr_a = '0;
@@ -60,52 +57,57 @@ module vdec_pbuf_pair #(
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      wmask_a[16*lane +: 16] = {16{lanes_a[lane]}};
-      wmask_b[16*lane +: 16] = {16{lanes_b[lane]}};
+  // BIST request mux. A core grant wins: the arbiters grant nothing while
+  // BIST holds the banks except in the first cycle of bist_en, whose BIST
+  // access the guard drops anyway.
+  logic we_a;
+  logic we_b;
+  logic bist_a;
+  logic bist_b;
+
+  assign we_a = write_a != '0;
+  assign we_b = write_b != '0;
+  assign bist_a = bist_hit_a && grant_a == '0;
+  assign bist_b = bist_hit_b && grant_b == '0;
+
+  // BIST bit mask, one register for both macros since BIST selects one
+  logic [63:0] bist_bm_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_bm_q <= '0;
+    end else begin
+      bist_bm_q <= bist_bm;
     end
   end
 
   // Half A and half B macros
-  vdec_sram_1p512x64 #(.ID({2'b00, BANK})) u_sram_a (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .bist_en   (bist_en),
-    .bist_sel  (bist_sel),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
-    .hold      (),
-    .req       (grant_a != '0),
-    .we        (write_a != '0),
-    .addr      (addr_a),
-    .wdata     (wdata_a),
-    .wmask     (wmask_a),
-    .rdata     (rdata_a)
+  vdec_sram_1p512x64 u_sram_a (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .men     (bist_a ? bist_go : grant_a != '0),
+    .wen     (bist_a ? bist_wen : we_a),
+    .ren     (bist_a ? bist_ren : !we_a),
+    .addr    (bist_a ? bist_addr : addr_a),
+    .wdata   (bist_a ? bist_din : wdata_a),
+    .lanes   (lanes_a),
+    .bist    (bist_a),
+    .bist_bm (bist_bm_q),
+    .rdata   (rdata_a)
   );
 
-  vdec_sram_1p512x64 #(.ID({2'b01, BANK})) u_sram_b (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .bist_en   (bist_en),
-    .bist_sel  (bist_sel),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din),
-    .bist_bm   (bist_bm),
-    .hold      (),
-    .req       (grant_b != '0),
-    .we        (write_b != '0),
-    .addr      (addr_b),
-    .wdata     (wdata_b),
-    .wmask     (wmask_b),
-    .rdata     (rdata_b)
+  vdec_sram_1p512x64 u_sram_b (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .men     (bist_b ? bist_go : grant_b != '0),
+    .wen     (bist_b ? bist_wen : we_b),
+    .ren     (bist_b ? bist_ren : !we_b),
+    .addr    (bist_b ? bist_addr : addr_b),
+    .wdata   (bist_b ? bist_din : wdata_b),
+    .lanes   (lanes_b),
+    .bist    (bist_b),
+    .bist_bm (bist_bm_q),
+    .rdata   (rdata_b)
   );
 
 endmodule
