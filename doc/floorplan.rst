@@ -95,14 +95,19 @@ keep-out, so no row and no pin lies there. The instances are sorted by
 name, and each consecutive pair (``u_sram_a`` then ``u_sram_b`` of a
 ``g_pair``) forms one facing pair, bank 0 at the north end.
 
-Each channel carries about 430 nets through its mouths: the request of
-each bank (9 address bits, 64 data bits, 4 lane bits and two strobes), the
-shared BIST bus (about 142 nets) and two 64-bit read words. A 139.86 um
-mouth has 333 tracks on each of Metal3 and Metal5. Each channel is an
-exclusive fence (``channel_0`` to ``channel_3``) that holds only its two
-macro wrappers, about 1,500 cells and 55,000 um2 in 94,000 um2 of rows.
-The arbiters, the pairs' write muxes and the readers' read muxes stay
-outside, in the strip or the west zone. Without the fences the placer put
+Each channel carries 354 nets through its mouths: the request of each bank
+(9 address bits, 64 data bits, 4 lane bits, three strobes and the BIST mask
+select), the BIST bit mask that both banks share, and two 64-bit read
+words. BIST reaches the banks through their request path, so the rest of
+the BIST bus stays outside the channels (431 nets a channel before). A
+139.86 um mouth has 333 tracks on each of Metal3 and Metal5. Each channel
+is an exclusive fence (``channel_0`` to ``channel_3``) that holds only its
+two macro wrappers, which now contain the request flops and the mask mux
+alone. Before they lost their BIST and read capture flops they came to
+about 1,500 cells and 55,000 um2 in 94,000 um2 of rows, and no layout has
+been built since. The arbiters, the pairs' write and BIST muxes, the read
+capture flops at the east mouths and the readers' read muxes stay outside,
+in the strip or the west zone. Without the fences the placer put
 them into all four channels, and their selects and grants crossed the
 macros between channels, where nothing below Metal5 runs north-south
 (column channels run record). A buffer that a later step puts inside a
