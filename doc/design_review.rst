@@ -606,9 +606,9 @@ the gap words' saturation mask.
        stops the next reservation. The specification says both FIFOs
        absorb a bank stall.
      - moderate
-     - A depth of 6 gave 2,608 samples per kcycle against 2,583 at 5. Open:
-       the partition now being built has 5, and the specification must
-       give each FIFO's slack.
+     - A depth of 6 gave 2,608 samples per kcycle against 2,583 at 5. The
+       specification now gives each FIFO's slack. The depth stays open,
+       since the partition now being built has 5.
      - Workload figure at depths 5 and 6 (2,583 and 2,608).
    * - H2
      - The specification's reason for the one-word lead is wrong. With
@@ -616,7 +616,9 @@ the gap words' saturation mask.
        a word in one bank, and the text elsewhere and row C5 still say
        that both writes leave together.
      - minor
-     - Rewrite the reason from the bank arithmetic and correct C5. Open.
+     - The specification now gives the reason from the bank arithmetic
+       and the measured figures; C5's fix, both writes leaving together,
+       no longer describes the design, which writes them one word apart.
      - Workload without the lead (2,578) against with it (2,583).
    * - H3
      - A saturating word in stage 3 in the cycle of an abort is no longer
@@ -624,8 +626,9 @@ the gap words' saturation mask.
        not say which saturations of an aborted picture are reported, and
        no bench checks SATURATE after an abort.
      - minor
-     - State in the interface document that saturations of an aborted
-       picture may or may not set SATURATE. Open.
+     - The specification now says which words of an aborted picture can
+       still raise SATURATE (the one in stage 4). The interface document
+       and a bench check stay open.
      - None yet.
    * - H4
      - ``vl_wl_ready`` and ``vl_wh_ready`` (3.0 ns input budget) now reach
@@ -656,7 +659,9 @@ the gap words' saturation mask.
        ``ev_sat`` at t+4) and its room rule (the row-store queue and
        ``rs_hold``) no longer match the RTL.
      - minor
-     - Correct the documents. Open.
+     - The unit bench's README and the specification's stage table and
+       room rule are corrected. The README's freeze note is corrected
+       with the next results.
      - None needed.
 
 Not checked in this review: synthesis and timing of the new logic beyond

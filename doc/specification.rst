@@ -464,21 +464,29 @@ t+4    ``x[2n-1]`` pushed into its write FIFO, its saturation taken
 ====== ==============================================================
 
 Both lifting steps end in a register, so no write FIFO and no saturation
-flag is fed from an adder. ``x[2n]`` could be pushed at ``t+2`` straight
-from the even step, but it waits a cycle to stay one cycle ahead of
-``x[2n-1]``, because a lead of two cycles puts more writes into the banks
-being read. The write FIFOs hold 5 words of ``x[2n]`` and 7 of
-``x[2n-1]``, which covers the three and four stages in flight and the
-bank stalls at full rate. Each keeps its oldest word in a register, so the
-``vl_wl`` and ``vl_wh`` data leave the partition straight from flops. A
-sweep is complete once its last word has left stage 4, and an abort clears
-every stage.
+flag is fed from an adder. At ``t+4`` the saturations of both steps reach
+``ev_sat``. ``x[2n]`` could be pushed at ``t+2`` straight from the even
+step, but it waits a cycle so that it leads ``x[2n-1]`` by one word. A
+region holds 962 words (2 mod 4), so with a lead of two the two writes of a
+word would land in one bank. With a lead of one they are of opposite
+parity, and the workload measured 2,583 samples per kcycle against 2,578
+without the lead.
 
-Both writes of a word leave together, an odd number of words behind the
-reads of that word, with one stall for the whole step. The reads of word
-``j`` use banks ``(j + 2r) & 3`` and ``(j + 2r + 2) & 3``, so writes an odd
-distance behind never meet them. Positions in a component's padding
-(``w/2`` to ``o1 - 1`` and past ``o1 + w/2``) are swept with whatever they
+The write FIFOs hold 5 words of ``x[2n]`` and 7 of ``x[2n-1]``. At full
+rate three words are in flight ahead of the ``x[2n]`` FIFO and four ahead
+of the ``x[2n-1]`` FIFO, so the first has no word of slack and a single
+cycle of ``vl_wl_ready`` low stops the next reservation, while the second
+absorbs one stalled cycle. The room rule also waits for the row-store
+queue to empty and for ``rs_hold`` to fall. Each write FIFO keeps its
+oldest word in a register, so the ``vl_wl`` and ``vl_wh`` data leave the
+partition straight from flops. A sweep is complete once its last word has
+left stage 4. An abort empties stages 1 to 3 and both FIFOs, and a word in
+stage 4 in the abort's cycle can still raise SATURATE.
+
+The writes of a word trail its reads, and the reads of word ``j`` use
+banks ``(j + 2r) & 3`` and ``(j + 2r + 2) & 3``.
+
+Positions in a component's padding (``w/2`` to ``o1 - 1`` and past ``o1 + w/2``) are swept with whatever they
 hold, and their results never raise SATURATE.
 
 Row store
