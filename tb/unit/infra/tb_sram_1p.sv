@@ -1,240 +1,265 @@
-// Unit test of vdec_sram_1p512x64 for read latency, masks, BIST takeover and release
+// Unit test of vdec_sram_1p512x64: request register, write masks and read timing
 module tb_sram_1p;
 
-  localparam logic [3:0] ID = 4'd5;
-
   logic        clk = 1'b0;
-  logic        rst_n;
-  logic        bist_en;
-  logic [3:0]  bist_sel;
-  logic        bist_men;
-  logic        bist_wen;
-  logic        bist_ren;
-  logic [8:0]  bist_addr;
-  logic [63:0] bist_din;
-  logic [63:0] bist_bm;
-  logic        hold;
-  logic        req;
-  logic        we;
-  logic [8:0]  addr;
-  logic [63:0] wdata;
-  logic [63:0] wmask;
-  logic [63:0] rdata;
+  logic        rst_n = 1'b0;
+  logic        men = 1'b0;
+  logic        wen = 1'b0;
+  logic        ren = 1'b0;
+  logic [8:0]  addr = '0;
+  logic [63:0] wdata = '0;
+  logic [3:0]  lanes = '0;
+  logic        bist = 1'b0;
+  logic [63:0] bist_bm = '0;
+  logic [63:0] dout;
 
-  vdec_sram_1p512x64 #(.ID(ID)) dut (.*);
+  vdec_sram_1p512x64 dut (.*);
 
   always #5 clk = ~clk;
 
   int errors = 0;
+  longint cycle = 0;
+
+  task automatic check(bit ok, string what);
+    if (!ok) begin
+      errors++;
+      if (errors <= 30) $display("FAIL at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  function automatic logic [63:0] lane_mask(logic [3:0] l);
+    for (int i = 0; i < 4; i++) lane_mask[16*i +: 16] = {16{l[i]}};
+  endfunction
+
+  // Request model
+  typedef struct packed {
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [8:0]  addr;
+    logic [63:0] wdata;
+    logic [3:0]  lanes;
+    logic        bist;
+  } request_t;
+
+  // The request of cycle t reaches the pins in t+1, and bist_bm is taken in t+1
+  // because the pair registers it alongside the wrapper's request register.
+  request_t    pending = '0;
+  logic [63:0] mem [512];
+  logic [511:0] known = '0;
+  logic [63:0] expected_dout = '0;
+  logic        dout_known = 1'b0;
+  int          writes = 0;
+  int          reads = 0;
+  int          checked = 0;
+
+  always @(posedge clk) begin
+    logic [63:0] mask;
+    cycle++;
+
+    mask = pending.bist ? bist_bm : lane_mask(pending.lanes);
+    if (rst_n && pending.men && pending.wen) begin
+      mem[pending.addr] = (mem[pending.addr] & ~mask) | (pending.wdata & mask);
+      if (mask != '1 && !known[pending.addr]) mem[pending.addr] = 'x;
+      known[pending.addr] = known[pending.addr] || mask == '1;
+      writes++;
+    end
+    if (rst_n && pending.men && pending.ren) begin
+      expected_dout = mem[pending.addr];
+      dout_known = known[pending.addr];
+      reads++;
+      if (dout_known) checked++;
+    end
+
+    pending = rst_n ? '{men, wen, ren, addr, wdata, lanes, bist} : '0;
+  end
+
+  // Pins and dout, mid-cycle
+  always @(negedge clk) begin
+    logic [63:0] mask;
+    mask = pending.bist ? bist_bm : lane_mask(pending.lanes);
+    check(dut.u_macro.A_MEN === pending.men,
+          $sformatf("macro MEN %b, request of the cycle before %b", dut.u_macro.A_MEN, pending.men));
+    if (pending.men) begin
+      check(dut.u_macro.A_WEN === pending.wen && dut.u_macro.A_REN === pending.ren,
+            $sformatf("macro WEN/REN %b%b, request %b%b", dut.u_macro.A_WEN, dut.u_macro.A_REN,
+                      pending.wen, pending.ren));
+      check(dut.u_macro.A_ADDR === pending.addr,
+            $sformatf("macro address %0d, request %0d", dut.u_macro.A_ADDR, pending.addr));
+    end
+    if (pending.men && pending.wen) begin
+      check(dut.u_macro.A_DIN === pending.wdata,
+            $sformatf("macro DIN %h, request %h", dut.u_macro.A_DIN, pending.wdata));
+      check(dut.u_macro.A_BM === mask,
+            $sformatf("macro BM %h, want %h (bist %b, lanes %b)", dut.u_macro.A_BM, mask,
+                      pending.bist, pending.lanes));
+    end
+    if (dout_known) check(dout === expected_dout, $sformatf("dout %h, want %h", dout, expected_dout));
+  end
 
   task automatic step(int cycles = 1);
     repeat (cycles) @(posedge clk);
     #1;
   endtask
 
-  task automatic check(bit ok, string what);
-    if (!ok) begin
-      errors++;
-      $display("FAIL at %0t: %s", $time, what);
-    end
+  task automatic idle();
+    men = 1'b0;
+    wen = 1'b0;
+    ren = 1'b0;
+    bist = 1'b0;
   endtask
 
-  task automatic core_idle();
-    req = 1'b0;
-    we = 1'b0;
-  endtask
-
-  task automatic core_write(logic [8:0] a, logic [63:0] d, logic [63:0] m = '1);
-    req = 1'b1;
-    we = 1'b1;
+  task automatic write(logic [8:0] a, logic [63:0] d, logic [3:0] l = 4'hf);
+    men = 1'b1;
+    wen = 1'b1;
+    ren = 1'b0;
     addr = a;
     wdata = d;
-    wmask = m;
+    lanes = l;
+    bist = 1'b0;
+    step();
+    idle();
   endtask
 
-  task automatic core_read(logic [8:0] a);
-    req = 1'b1;
-    we = 1'b0;
+  // bist_bm follows one cycle behind the request, as from the pair's register
+  task automatic bist_write(logic [8:0] a, logic [63:0] d, logic [63:0] m);
+    men = 1'b1;
+    wen = 1'b1;
+    ren = 1'b0;
     addr = a;
-  endtask
-
-  task automatic bist_idle();
-    bist_men = 1'b0;
-    bist_wen = 1'b0;
-    bist_ren = 1'b0;
-  endtask
-
-  task automatic bist_write(logic [8:0] a, logic [63:0] d, logic [63:0] m = '1);
-    bist_men = 1'b1;
-    bist_wen = 1'b1;
-    bist_ren = 1'b0;
-    bist_addr = a;
-    bist_din = d;
+    wdata = d;
+    lanes = 4'hf;
+    bist = 1'b1;
+    bist_bm = ~m;
+    step();
+    idle();
     bist_bm = m;
+    lanes = 4'h0;
   endtask
 
-  task automatic bist_read(logic [8:0] a);
-    bist_men = 1'b1;
-    bist_wen = 1'b0;
-    bist_ren = 1'b1;
-    bist_addr = a;
-  endtask
-
-  // Core read with the three-cycle latency checked on the way
-  task automatic core_expect(logic [8:0] a, logic [63:0] expected, string what);
+  // Read with its data checked on dout in t+2 and not before
+  task automatic read(logic [8:0] a, logic [63:0] want, string what);
     logic [63:0] previous;
-    previous = rdata;
-    core_read(a);
-    check(!hold, {what, ": hold during core read"});
+    previous = dout;
+    men = 1'b1;
+    wen = 1'b0;
+    ren = 1'b1;
+    addr = a;
     step();
-    core_idle();
-    check(rdata == previous, {what, ": data two cycles early"});
+    idle();
+    check(dout === previous, $sformatf("%s: dout moved in the cycle after the request", what));
     step();
-    check(rdata == previous, {what, ": data one cycle early"});
-    step();
-    check(rdata == expected, $sformatf("%s: read %h, expected %h", what, rdata, expected));
-  endtask
-
-  // BIST read through the wrapper, three cycles from its inputs
-  task automatic bist_expect(logic [8:0] a, logic [63:0] expected, string what);
-    bist_read(a);
-    step();
-    bist_idle();
-    step(2);
-    check(rdata == expected, $sformatf("%s: BIST read %h, expected %h", what, rdata, expected));
+    @(negedge clk);
+    check(dout === want, $sformatf("%s: dout %h, want %h", what, dout, want));
+    @(posedge clk);
+    #1;
   endtask
 
   initial begin
-    rst_n = 1'b0;
-    bist_en = 1'b0;
-    bist_sel = 4'd0;
-    bist_idle();
-    bist_addr = '0;
-    bist_din = '0;
-    bist_bm = '0;
-    core_idle();
-    addr = '0;
-    wdata = '0;
-    wmask = '0;
     step(3);
     rst_n = 1'b1;
     step(2);
 
-    // Read latency and hold of the capture flops
-    core_write(9'd5, 64'h0123_4567_89ab_cdef);
-    step();
-    core_write(9'd6, 64'h1111_2222_3333_4444);
-    step();
-    core_write(9'd7, 64'h5555_6666_7777_8888);
-    step();
-    core_idle();
-    check(!hold, "hold outside BIST");
-    core_expect(9'd5, 64'h0123_4567_89ab_cdef, "first read");
-    core_write(9'd5, 64'hdead_beef_dead_beef);
-    step();
-    core_idle();
-    step(3);
-    check(rdata == 64'h0123_4567_89ab_cdef, "capture flops changed without a read");
+    // Whole words, then reads of the same address back to back
+    write(9'd5, 64'h0123_4567_89ab_cdef);
+    write(9'd6, 64'h1111_2222_3333_4444);
+    read(9'd5, 64'h0123_4567_89ab_cdef, "first read");
+    read(9'd6, 64'h1111_2222_3333_4444, "second read");
+    step(4);
+    check(dout === 64'h1111_2222_3333_4444, "dout did not hold while idle");
 
-    // Back-to-back reads
-    core_read(9'd6);
+    // Write followed at once by a read of the same word
+    men = 1'b1;
+    wen = 1'b1;
+    addr = 9'd7;
+    wdata = 64'hfeed_f00d_0bad_cafe;
+    lanes = 4'hf;
     step();
-    core_read(9'd7);
+    wen = 1'b0;
+    ren = 1'b1;
     step();
-    core_idle();
+    idle();
     step();
-    check(rdata == 64'h1111_2222_3333_4444, "back-to-back read 1");
+    @(negedge clk);
+    check(dout === 64'hfeed_f00d_0bad_cafe, $sformatf("read after write: dout %h", dout));
     step();
-    check(rdata == 64'h5555_6666_7777_8888, "back-to-back read 2");
 
-    // Bit mask
-    core_write(9'd7, 64'h0000_0000_ffff_ffff, 64'h0000_0000_ffff_0000);
-    step();
-    core_idle();
-    core_expect(9'd7, 64'h5555_6666_ffff_8888, "masked write");
-
-    // BIST takeover drops two accesses and ignores the core
-    for (int i = 0; i < 18; i++) begin
-      core_write(9'(16 + i), 64'(16 + i));
-      step();
-    end
-    core_idle();
-    bist_en = 1'b1;
-    bist_sel = ID;
-    for (int i = 0; i < 4; i++) begin
-      bist_write(9'(16 + i), 64'(32'hb000 + i));
-      core_write(9'(20 + i), 64'(32'hc000 + i));
-      #1;
-      check(hold == (i > 0), $sformatf("hold in cycle %0d of BIST", i));
-      step();
-    end
-    bist_idle();
-    core_idle();
-    check(hold, "hold while BIST on");
-    bist_expect(9'd16, 64'd16, "dropped first access");
-    bist_expect(9'd17, 64'd17, "dropped second access");
-    bist_expect(9'd18, 64'hb002, "third access");
-    bist_expect(9'd19, 64'hb003, "fourth access");
-
-    // Other wrappers selected
-    bist_sel = 4'd9;
-    for (int i = 0; i < 4; i++) begin
-      bist_write(9'd24, 64'hbad);
-      step();
-    end
-
-    // Selected again, then away with an access right before the change
-    bist_sel = ID;
-    bist_write(9'd25, 64'hbad);
-    step();
-    bist_write(9'd26, 64'hbad);
-    step();
-    bist_write(9'd27, 64'hb027);
-    step();
-    bist_sel = 4'd9;
-    bist_write(9'd28, 64'hbad);
-    step();
-    bist_idle();
-    step(3);
-    bist_sel = ID;
+    // A write leaves dout alone
+    write(9'd8, 64'h0);
     step(2);
-    bist_expect(9'd24, 64'd24, "write for another ID");
-    bist_expect(9'd25, 64'd25, "dropped after reselect");
-    bist_expect(9'd26, 64'd26, "dropped after reselect");
-    bist_expect(9'd27, 64'hb027, "access before deselect");
+    check(dout === 64'hfeed_f00d_0bad_cafe, "dout changed on a write");
 
-    // Write and read in one access returns the merged word
-    bist_write(9'd27, 64'h1234_0000_0000_5678, 64'hffff_0000_0000_ffff);
-    bist_ren = 1'b1;
+    // Enables low, or MEN low, perform nothing
+    men = 1'b0;
+    wen = 1'b1;
+    ren = 1'b1;
+    addr = 9'd5;
+    wdata = '1;
     step();
-    bist_idle();
-    step(2);
-    check(rdata == 64'h1234_0000_0000_5678, $sformatf("write-through read %h", rdata));
-    bist_expect(9'd26, 64'd26, "read after write-through");
-    bist_expect(9'd27, 64'h1234_0000_0000_5678, "write-through stored");
+    men = 1'b1;
+    wen = 1'b0;
+    ren = 1'b0;
+    step();
+    idle();
+    read(9'd5, 64'h0123_4567_89ab_cdef, "write with MEN low");
 
-    // BIST release and guard cycles
-    bist_write(9'd29, 64'hb029);
+    // Every lane pattern
+    for (int l = 0; l < 16; l++) begin
+      write(9'(32 + l), 64'h0);
+      write(9'(32 + l), 64'hffff_ffff_ffff_ffff, 4'(l));
+      read(9'(32 + l), lane_mask(4'(l)), $sformatf("lanes %b", 4'(l)));
+    end
+
+    // bist takes the mask from bist_bm, lanes ignored
+    write(9'd60, 64'h0);
+    bist_write(9'd60, 64'hffff_ffff_ffff_ffff, 64'h8000_0001_0f0f_00f0);
+    read(9'd60, 64'h8000_0001_0f0f_00f0, "bist_bm mask");
+    bist_write(9'd60, 64'h0, 64'h0);
+    read(9'd60, 64'h8000_0001_0f0f_00f0, "empty bist_bm");
+    write(9'd61, 64'h0);
+    men = 1'b1;
+    wen = 1'b1;
+    addr = 9'd61;
+    wdata = '1;
+    lanes = 4'h0;
+    bist = 1'b0;
     step();
-    bist_en = 1'b0;
-    bist_idle();
-    for (int i = 0; i < 3; i++) begin
-      check(hold, $sformatf("hold in release cycle %0d", i));
-      core_write(9'(30 + i), 64'hbad);
+    idle();
+    bist_bm = '1;
+    step();
+    read(9'd61, 64'h0, "bist_bm with bist low");
+
+    // Write-through returns the merged word
+    write(9'd62, 64'haaaa_bbbb_cccc_dddd);
+    men = 1'b1;
+    wen = 1'b1;
+    ren = 1'b1;
+    addr = 9'd62;
+    wdata = 64'h1234_5678_9abc_def0;
+    lanes = 4'b0101;
+    step();
+    idle();
+    step();
+    @(negedge clk);
+    check(dout === 64'haaaa_5678_cccc_def0, $sformatf("write-through: dout %h", dout));
+    step();
+
+    // Random traffic against the model, a new request every cycle
+    for (int n = 0; n < 20000; n++) begin
+      men = ($urandom % 8) != 0;
+      wen = $urandom;
+      ren = $urandom;
+      addr = 9'($urandom % 24);
+      wdata = {$urandom, $urandom};
+      lanes = $urandom;
+      bist = ($urandom % 4) == 0;
+      bist_bm = {$urandom, $urandom} & {$urandom, $urandom};
       step();
     end
-    check(!hold, "hold after release");
-    core_write(9'd33, 64'hc033);
-    step();
-    core_idle();
-    core_expect(9'd20, 64'hc000, "core write in the first BIST cycle");
-    core_expect(9'd21, 64'd21, "core write during BIST");
-    core_expect(9'd29, 64'hb029, "last BIST access");
-    core_expect(9'd30, 64'd30, "core write in release cycle 0");
-    core_expect(9'd31, 64'd31, "core write in release cycle 1");
-    core_expect(9'd32, 64'd32, "core write in release cycle 2");
-    core_expect(9'd33, 64'hc033, "first core write after release");
+    idle();
+    step(4);
 
+    $display("tb_sram_1p: %0d writes and %0d reads performed, %0d reads of known words", writes, reads, checked);
     if (errors == 0) $display("PASS tb_sram_1p");
     else $fatal(1, "tb_sram_1p: %0d errors", errors);
     $finish;
