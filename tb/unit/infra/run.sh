@@ -15,7 +15,7 @@ declare -A sources=(
   [tb_sync]="$root/rtl/vdec_sync2.sv $root/rtl/vdec_rstsync.sv $root/rtl/vdec_clkgate.sv $cells"
   [tb_regs]="$root/rtl/vdec_pkg.sv $root/rtl/vdec_sync2.sv $root/rtl/vdec_regs.sv"
   [tb_top]="$root/rtl/vdec_pkg.sv $(ls "$root"/rtl/*.sv | grep -v vdec_pkg.sv) $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $cells"
-  [tb_bist]="$root/rtl/vdec_bist.sv $root/rtl/vdec_sram_1p512x64.sv $root/rtl/vdec_sram_2p512x32.sv $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  [tb_bist]="$root/rtl/vdec_pkg.sv $root/rtl/vdec_bist.sv $root/rtl/vdec_pbuf.sv $root/rtl/vdec_pbuf_queue.sv $root/rtl/vdec_pbuf_score.sv $root/rtl/vdec_pbuf_arb.sv $root/rtl/vdec_pbuf_pair.sv $root/rtl/vdec_sram_1p512x64.sv $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 
 tests=("$@")
