@@ -37,7 +37,15 @@ proc ::vdec_drop_illegal_diodes {report} {
     }
   }
   foreach name $names {
-    odb::dbInst_destroy [$block findInst $name]
+    set inst [$block findInst $name]
+    set location [$inst getLocation]
+    set net_name "none"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { set net_name [[$iterm getNet] getName] }
+    }
+    utl::info FLW 797 [format "Diode %s of net %s at (%.1f, %.1f) um could not be legalized" $name $net_name \
+      [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    odb::dbInst_destroy $inst
   }
   utl::info FLW 796 "Diodes removed where the repair could not legalize them: [llength $names] ([join $names {, }])"
   return $names

@@ -118,12 +118,16 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Hold endpoints the repair leaves get delay cells in front of their own pin
 # (flow/scripts/hold_fallback.tcl): on the second probe from synthesis the
 # repair took its buffer back in every pass on one scan input, 0.304 ns short
-export POST_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/scripts/hold_fallback.tcl
+# Antennas are repaired on the global route, jumpers first and then diodes
+# (flow/scripts/grt_antennas.tcl), ahead of the hold fallback
+# (flow/vdec_top/post_grt.tcl). The flow's own repair there stays off, since
+# its diodes could not be legalized (DPL-0036 on 97 of 391 diodes on the
+# timing-driven placement), and so does the repair after the detailed route,
+# which after three router passes (32,591 violations left) had stopped the
+# same way and written nothing after 98 minutes (top compact tree run record).
+export VDEC_ROOT_SCRIPTS = $(VDEC_ROOT)/flow/scripts
+export POST_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/vdec_top/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# After three router passes (32,591 violations left) the antenna repair's
-# diodes could not be legalized (DPL-0036) and the stage wrote nothing after
-# 98 minutes, so the top leaves antennas to the check (top compact tree run
-# record).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The top's detailed route ends after ten passes, since the flow writes the
 # routed database only when the router ends and a full route did not end
