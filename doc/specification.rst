@@ -878,3 +878,41 @@ ev_sat                             dequant,     regs         saturation events
 ``row_done*``, ``pic_width``, ``abort``, ``ev_sat``, the BIST signals it
 needs (``bist_din`` and ``bist_bm`` 32 bits wide, ``bist_rdata[31:0]``
 out), ``scan_en``, ``scan_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]``.
+
+Size by unit
+~~~~~~~~~~~~
+
+The table gives each unit's standard cells, flops, clock gates and cell
+area after synthesis, before scan, placement and the tree add to them, and
+its macros apart. The partition counts at the top as one macro of its full
+outline. It was written by ``make unit-table``
+(``flow/scripts/unit_table.py``) from the synthesis of commit 95d82a5 at
+both levels, with ``N_LANES`` at 5.
+
+========== ================ ======== ======= ===== ============ ======= =============
+level      unit             cells    flops   gates cell area    macros  macro area
+                                                   (um2)                 (um2)
+========== ================ ======== ======= ===== ============ ======= =============
+vdec_top   (glue)                 18       0     0          131       1     1,762,029
+vdec_top   u_axil_rstsync          7       2     0          145       0             0
+vdec_top   u_bist                445     219     0       12,920       0             0
+vdec_top   u_core_rstsync          7       2     0          145       0             0
+vdec_top   u_csin              6,247   1,088     0       98,573       2       192,533
+vdec_top   u_dequant           2,026     207     0       26,753       0             0
+vdec_top   u_fmt               7,366   1,254     0      117,277       0             0
+vdec_top   u_hdr               3,963     746     1       65,351       0             0
+vdec_top   u_pbuf             27,064   3,146     0      365,405       8     1,200,819
+vdec_top   u_regs                838     227     0       16,164       0             0
+vdec_top   u_unpack           13,382   1,259     0      167,442       1       150,650
+vdec_top   total              61,363   8,150     1      870,306      12     3,306,032
+vdec_idwt  (glue)                 14       6     0          356       0             0
+vdec_idwt  u_hlift            13,141   2,566    23      221,835       0             0
+vdec_idwt  u_rowstore          1,778     506     0       41,263       4       602,601
+vdec_idwt  u_vlift            13,548   3,438    41      262,093       0             0
+vdec_idwt  total              28,481   6,516    64      525,546       4       602,601
+========== ================ ======== ======= ===== ============ ======= =============
+
+The two lifting engines hold nearly all of the partition's cells, and the
+precinct buffer (its pairs, arbiters and queues) holds 44% of the top's.
+Both levels together come to 89,844 cells, against the 32,000 planned
+before trial synthesis.

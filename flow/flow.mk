@@ -16,7 +16,7 @@ report = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place
 
 .PHONY: rtl-snapshot idwt-lanes idwt-synth idwt-place idwt-repair idwt-tree idwt-grt idwt-route idwt-eco idwt-final idwt-report idwt-abstract
 .PHONY: top-synth top-place top-repair top-tree top-grt top-grt-probe top-route top-route-continue top-eco top-final top-report
-.PHONY: floorplan-check floorplan-check-bad flow-clean
+.PHONY: floorplan-check floorplan-check-bad flow-clean unit-table
 
 # Only files whose content changed are replaced, so that the flow's date
 # checks redo a level only when its own sources changed
@@ -253,3 +253,12 @@ floorplan-check:
 floorplan-check-bad:
 	if $(call check,vdec_idwt,3_4_place_resized,_bad) CHECK_BREAK=1; then echo "check passed a spoilt database"; exit 1; \
 	else echo "check failed the spoilt database, as it should"; fi
+
+# Cells, flops and area by unit from both levels' synthesis, for the
+# specification's size table
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+unit-table:
+	python3 $(FLOW_ROOT)/flow/scripts/unit_table.py \
+	  $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,--lef $(SRAM_LEF)/$(m).lef) \
+	  --lef $(IDWT_RESULTS)/vdec_idwt.lef --lib $(IDWT_RESULTS)/vdec_idwt_slow.lib \
+	  vdec_top $(FLOW_WORK)/vdec_top/reports/synth_stat.txt vdec_idwt $(FLOW_WORK)/vdec_idwt/reports/synth_stat.txt
