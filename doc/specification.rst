@@ -370,14 +370,6 @@ on the client's ``rvalid``/``rdata`` in request order, five or more
 cycles after acceptance. The scoreboard holds a dequantizer request at the
 queue head.
 
-A read granted in cycle ``t`` passes the bank's request register and the
-macro, and its word is captured at the bank channel's east mouth at the end
-of ``t+2``. The run along the strip to the readers' muxes therefore starts
-from a flop, and the client's ``rdata`` flop loads the word at the end of
-``t+3``. The pair captures both of its read words, because the two halves
-of a bank can be read in the same cycle (the vertical step reads
-``x[2n-2]`` from one half and its rows from the other).
-
 ========= ========== ====== ===============================================
 client    unit       kind   use
 ========= ========== ====== ===============================================
@@ -775,16 +767,13 @@ rd_data[31:0]             out   capture flops
 
 The 1P wrapper has one request port and no BIST logic, because the
 precinct buffer's arbiters sit across the column from the banks. It
-registers the request beside the macro, and the macro samples a request
-driven in cycle ``t`` at the end of ``t+1``. The read data leaves on the
-macro's own outputs, and ``vdec_pbuf_pair`` captures it at the channel
-mouth, so it is on the pair's ``rdata_a`` or ``rdata_b`` in cycle ``t+3``.
-The macro's access time is about 6.5 ns at the slow corner, which leaves
-little of the period for the route to the mouth. The pair drives the
-request from the granted client or, when no client is granted and
-``bist_sel`` selects the macro, from the BIST bus. ``bist`` then takes the
-macro's write mask from ``bist_bm``, which the pair registers once for both
-of its macros, since BIST selects one macro at a time. The arbiters grant nothing from the
+registers the request beside the macro, the macro samples a request driven
+in cycle ``t`` at the end of ``t+1``, and read data is on ``rdata`` from
+``t+3`` until the next read. ``vdec_pbuf_pair`` drives the request from the
+granted client or, when no client is granted and ``bist_sel`` selects the
+macro, from the BIST bus. ``bist`` then takes the macro's write mask from
+``bist_bm``, which the pair registers once for both of its macros, since
+BIST selects one macro at a time. The arbiters grant nothing from the
 second cycle of ``bist_en`` until two cycles after it falls, and a grant in
 the first cycle wins over BIST, whose access in that cycle is a guard cycle
 anyway.
@@ -798,12 +787,11 @@ addr[8:0], wdata[63:0]    in
 lanes[3:0]                in    core write mask, one bit a coefficient
 bist                      in    take the write mask from ``bist_bm``
 bist_bm[63:0]             in    BIST bit mask, registered in the pair
-dout[63:0]                out   the macro's read data, not registered
+rdata[63:0]               out   capture flops
 ========================= ===== ================================================
 
 Each unit that holds macros registers ``bist_rdata`` from the selected
-macro's capture flops, in the wrapper or at a bank channel's mouth (zero
-when none of its macros is selected), and
+macro's capture flops (zero when none of its macros is selected), and
 ``vdec_bist`` ORs these and registers the result onto ``bist_dout``.
 
 Precinct buffer clients

@@ -10,7 +10,7 @@
 //   edge 0  port flops here (b_*)
 //   edge 1  wrapper's BIST stage or bank request register
 //   edge 2  macro samples the request
-//   edge 3  wrapper capture flops, or a bank pair's at its channel mouth
+//   edge 3  wrapper capture flops
 //   edge 4  bist_rdata register in the unit
 //   edge 5  bist_dout register here
 module vdec_bist (

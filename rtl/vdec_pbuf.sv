@@ -1,9 +1,8 @@
 // Precinct buffer: two halves of four 512x64 banks shared by eleven clients.
 // Each client has a two-entry queue performed in order, and every bank takes
 // one queue head a cycle in round-robin order. The macro wrappers register
-// the granted request before the pins and the pairs capture the read words at
-// the channel mouths, so a read issued in cycle t reaches the client's rdata
-// flops in cycle t+4. The dequantizer's head also
+// the granted request before the pins, so a read issued in cycle t reaches
+// the client's rdata flops in cycle t+4. The dequantizer's head also
 // waits on the scoreboard. Its last write of line 0 queues the precinct to the
 // transform, and its last write of line 1 releases the line-1 passes.
 module vdec_pbuf (

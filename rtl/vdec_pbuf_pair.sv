@@ -1,5 +1,4 @@
-// One bank index of both buffer halves: the two macros, their request muxes and
-// the read capture at the channel mouth
+// One bank index of both buffer halves: the two macros and their request muxes
 module vdec_pbuf_pair #(
   parameter int CLIENTS = 11,
   parameter int WRITERS = 5
@@ -83,9 +82,6 @@ module vdec_pbuf_pair #(
   end
 
   // Half A and half B macros
-  logic [63:0] dout_a;
-  logic [63:0] dout_b;
-
   vdec_sram_1p512x64 u_sram_a (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -97,7 +93,7 @@ module vdec_pbuf_pair #(
     .lanes   (lanes_a),
     .bist    (bist_a),
     .bist_bm (bist_bm_q),
-    .dout    (dout_a)
+    .rdata   (rdata_a)
   );
 
   vdec_sram_1p512x64 u_sram_b (
@@ -111,22 +107,7 @@ module vdec_pbuf_pair #(
     .lanes   (lanes_b),
     .bist    (bist_b),
     .bist_bm (bist_bm_q),
-    .dout    (dout_b)
+    .rdata   (rdata_b)
   );
-
-  // Read capture at the east mouth, so the run along the strip starts from
-  // a flop. The macro's access time is about 6.5 ns at the slow corner, so
-  // these flops belong at the mouth and not out in the strip. Both words are
-  // kept, because the two halves of a bank can be read in the same cycle
-  // (the vertical step's row reads and its x[2n-2] reads of the other half).
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rdata_a <= '0;
-      rdata_b <= '0;
-    end else begin
-      rdata_a <= dout_a;
-      rdata_b <= dout_b;
-    end
-  end
 
 endmodule

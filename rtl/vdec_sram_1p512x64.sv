@@ -1,9 +1,8 @@
 // Single-port 512x64 macro behind one registered request port.
 // The request is registered beside the macro and reaches its pins a cycle
-// later. Read data leaves on the macro's own outputs and is captured by the
-// pair at the channel mouth. BIST arrives already muxed into the request,
-// and only its bit mask comes in beside it, from a register that the two
-// macros of a pair share.
+// later, and read data is captured in flops the cycle after the macro drives
+// it. BIST arrives already muxed into the request, and only its bit mask
+// comes in beside it, from a register that the two macros of a pair share.
 module vdec_sram_1p512x64 (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,7 +15,7 @@ module vdec_sram_1p512x64 (
   input  logic [3:0]  lanes,
   input  logic        bist,
   input  logic [63:0] bist_bm,
-  output logic [63:0] dout
+  output logic [63:0] rdata
 );
 
   // Request stage
@@ -50,6 +49,7 @@ module vdec_sram_1p512x64 (
 
   // Bit mask: whole lanes for the core, any bits for BIST
   logic [63:0] mem_bm;
+  logic [63:0] mem_dout;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -65,7 +65,7 @@ module vdec_sram_1p512x64 (
     .A_ADDR      (addr_q),
     .A_DIN       (wdata_q),
     .A_DLY       (1'b1),
-    .A_DOUT      (dout),
+    .A_DOUT      (mem_dout),
     .A_BM        (mem_bm),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (1'b0),
@@ -76,5 +76,18 @@ module vdec_sram_1p512x64 (
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );
+
+  // Read capture
+  logic read_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+      rdata <= '0;
+    end else begin
+      read_q <= men_q && ren_q;
+      if (read_q) rdata <= mem_dout;
+    end
+  end
 
 endmodule
