@@ -102,25 +102,27 @@ words. BIST reaches the banks through their request path, so the rest of
 the BIST bus stays outside the channels (431 nets a channel before). A
 139.86 um mouth has 333 tracks on each of Metal3 and Metal5. Each channel
 is an exclusive fence (``channel_0`` to ``channel_3``) that holds only its
-two macro wrappers, which now contain the request flops and the mask mux
-alone. Before they lost their BIST and read capture flops they came to
-about 1,500 cells and 55,000 um2 in 94,000 um2 of rows, and no layout has
-been built since. The arbiters, the pairs' write and BIST muxes, the read
-capture flops at the east mouths and the readers' read muxes stay outside,
-in the strip or the west zone. Without the fences the placer put
-them into all four channels, and their selects and grants crossed the
-macros between channels, where nothing below Metal5 runs north-south
+two macro wrappers, which now contain the request flops, the mask mux and
+the read capture flops. Before they lost their BIST registers they came to
+about 1,500 cells and 55,000 um2 in 94,000 um2 of rows. The synthesis of
+commit 95d82a5 gives 228 cells a wrapper without the capture flops, so
+the fences are now far from full. The arbiters, the pairs' write and BIST
+muxes and the readers' read muxes stay outside, in the strip or the west
+zone. Without the fences the placer put them into all four channels, and
+their selects and grants crossed the macros between channels, where nothing below Metal5 runs north-south
 (column channels run record). A buffer that a later step puts inside a
 fence joins it before each legalization (``flow/scripts/fences.tcl``), so
 the legalizer does not move clock or repair buffers out of the channel
-whose cells they drive. The fences need a placement density of 0.62 at
-the top, since the wrappers fill 59% of their rows.
+whose cells they drive. The top is placed at a density of 0.55, and with
+the BIST registers gone the wrappers fill only a small share of their
+fences' rows.
 
 The west zone holds the two FIFO macros as a facing pair in the south-west
 corner across a 100 um channel, 40 um east of the west core edge, so that
-the channel has a mouth at each end. The ``cs_*``, clock and reset pins lie
-on the west edge between y = 10 and 520 um, level with the channel's west
-mouth. The header parser, the unpacker and the dequantizer are placed
+the channel has a mouth at each end. The ``cs_*`` and reset pins lie on
+the west edge between y = 10 and 520 um, level with the channel's west
+mouth. The clock pins ``clk`` and ``axil_clk`` lie on the east edge 13 to
+23 um above the partition, next to its clock pin. The header parser, the unpacker and the dequantizer are placed
 freely east and north of them. The count store sits in the north-west
 corner in R0, with its pins facing south towards the unpacker.
 ``vdec_regs`` settles in the north-west under the ``s_axil_*`` pins. The

@@ -702,9 +702,11 @@ bits 31:0 are used and ``bist_dout[63:32]`` is zero; for the 256-word FIFO
 macros address bit 8 is ignored.
 
 A BIST access sampled in the cycle of a change of ``bist_en`` or
-``bist_sel``, or in the cycle after it, is dropped. These guard cycles keep
-``MEN`` low for at least one cycle whenever a macro's pins pass between the
-core and BIST, as the macro's datasheet requires. A precinct bank may
+``bist_sel``, or in the cycle after it, is dropped. These guard cycles give
+a macro at least one cycle with ``MEN`` low after its pins pass from the
+core to BIST, from BIST to the core or from one BIST selection to another.
+The datasheet's own rule, one idle cycle either side of a change of
+``A_BIST_EN``, does not apply, since that pin is tied low. A precinct bank may
 perform one last registered core request in the first guard cycle. The
 core stall starts with the sample of ``bist_en`` high and ends two cycles
 after the sample of it low. Contents left by BIST writes are not restored.

@@ -424,6 +424,7 @@ module vdec_pbuf (
         .bist_hit_a (bist_hit[p]),
         .bist_hit_b (bist_hit[4+p]),
         .bist_go    (bist_go),
+        .bist_hold  (hold_q),
         .bist_wen   (bist_wen),
         .bist_ren   (bist_ren),
         .bist_addr  (bist_addr),

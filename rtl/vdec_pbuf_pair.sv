@@ -9,6 +9,7 @@ module vdec_pbuf_pair #(
   input  logic                      bist_hit_a,
   input  logic                      bist_hit_b,
   input  logic                      bist_go,
+  input  logic                      bist_hold,
   input  logic                      bist_wen,
   input  logic                      bist_ren,
   input  logic [8:0]                bist_addr,
@@ -67,8 +68,10 @@ module vdec_pbuf_pair #(
 
   assign we_a = write_a != '0;
   assign we_b = write_b != '0;
-  assign bist_a = bist_hit_a && grant_a == '0;
-  assign bist_b = bist_hit_b && grant_b == '0;
+  // BIST takes a macro while the buffer holds the arbiters, which grant
+  // nothing then, so no grant reaches the request mux's select
+  assign bist_a = bist_hit_a && bist_hold;
+  assign bist_b = bist_hit_b && bist_hold;
 
   // BIST bit mask, one register for both macros since BIST selects one
   logic [63:0] bist_bm_q;

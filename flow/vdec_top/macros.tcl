@@ -44,8 +44,8 @@ proc put {inst x y orient} {
 # Precinct column
 # Four facing pairs, half A above half B, bank 0 at the north end. The
 # column spans the core's height and its channels take all that is left of
-# it: each channel carries the pins of two macros (about 410 nets with the
-# read data), and at 70 um their mouths had about 270 tracks across
+# it: each channel carries the pins of two macros (354 nets with the read
+# data), and at 70 um their mouths had about 270 tracks across
 # (global route at 70 um: 68,683 overflows over the column).
 set banks [macros_of $block RM_IHPSG13_1P_512x64_c2_bm_bist 8]
 lassign [size_of [lindex $banks 0]] bank_width bank_height
@@ -63,8 +63,8 @@ foreach {lower upper} [lreverse $banks] {
 }
 
 # Bank channel fences
-# Each channel holds only its pair's two macro wrappers (request, BIST and
-# capture flops and the pin muxes, about 55,000 um2 of 94,000). In the open
+# Each channel holds only its pair's two macro wrappers (request and capture
+# flops and the mask mux). In the open
 # channels the placer spread the arbiters and read muxes over all four, and
 # their nets crossed the macros between channels, where no layer below
 # Metal5 runs north-south (21,038 vertical overflows at the fifth round).

@@ -11,7 +11,7 @@ module tb_sram_1p;
   logic [3:0]  lanes = '0;
   logic        bist = 1'b0;
   logic [63:0] bist_bm = '0;
-  logic [63:0] dout;
+  logic [63:0] rdata;
 
   vdec_sram_1p512x64 dut (.*);
 
@@ -47,8 +47,10 @@ module tb_sram_1p;
   request_t    pending = '0;
   logic [63:0] mem [512];
   logic [511:0] known = '0;
-  logic [63:0] expected_dout = '0;
-  logic        dout_known = 1'b0;
+  logic [63:0] expected_macro = '0;
+  logic        macro_known = 1'b0;
+  logic [63:0] expected_rdata = '0;
+  logic        rdata_known = 1'b0;
   int          writes = 0;
   int          reads = 0;
   int          checked = 0;
@@ -64,17 +66,19 @@ module tb_sram_1p;
       known[pending.addr] = known[pending.addr] || mask == '1;
       writes++;
     end
+    expected_rdata = expected_macro;
+    rdata_known = macro_known;
     if (rst_n && pending.men && pending.ren) begin
-      expected_dout = mem[pending.addr];
-      dout_known = known[pending.addr];
+      expected_macro = mem[pending.addr];
+      macro_known = known[pending.addr];
       reads++;
-      if (dout_known) checked++;
+      if (rdata_known) checked++;
     end
 
     pending = rst_n ? '{men, wen, ren, addr, wdata, lanes, bist} : '0;
   end
 
-  // Pins and dout, mid-cycle
+  // Pins and rdata, mid-cycle
   always @(negedge clk) begin
     logic [63:0] mask;
     mask = pending.bist ? bist_bm : lane_mask(pending.lanes);
@@ -94,7 +98,7 @@ module tb_sram_1p;
             $sformatf("macro BM %h, want %h (bist %b, lanes %b)", dut.u_macro.A_BM, mask,
                       pending.bist, pending.lanes));
     end
-    if (dout_known) check(dout === expected_dout, $sformatf("dout %h, want %h", dout, expected_dout));
+    if (rdata_known) check(rdata === expected_rdata, $sformatf("rdata %h, want %h", rdata, expected_rdata));
   end
 
   task automatic step(int cycles = 1);
@@ -137,20 +141,22 @@ module tb_sram_1p;
     lanes = 4'h0;
   endtask
 
-  // Read with its data checked on dout in t+2 and not before
+  // Read with its data checked on rdata in t+3 and not before
   task automatic read(logic [8:0] a, logic [63:0] want, string what);
     logic [63:0] previous;
-    previous = dout;
+    previous = rdata;
     men = 1'b1;
     wen = 1'b0;
     ren = 1'b1;
     addr = a;
     step();
     idle();
-    check(dout === previous, $sformatf("%s: dout moved in the cycle after the request", what));
+    check(rdata === previous, $sformatf("%s: rdata moved in the cycle after the request", what));
+    step();
+    check(rdata === previous, $sformatf("%s: rdata moved two cycles after the request", what));
     step();
     @(negedge clk);
-    check(dout === want, $sformatf("%s: dout %h, want %h", what, dout, want));
+    check(rdata === want, $sformatf("%s: rdata %h, want %h", what, rdata, want));
     @(posedge clk);
     #1;
   endtask
@@ -166,7 +172,7 @@ module tb_sram_1p;
     read(9'd5, 64'h0123_4567_89ab_cdef, "first read");
     read(9'd6, 64'h1111_2222_3333_4444, "second read");
     step(4);
-    check(dout === 64'h1111_2222_3333_4444, "dout did not hold while idle");
+    check(rdata === 64'h1111_2222_3333_4444, "rdata did not hold while idle");
 
     // Write followed at once by a read of the same word
     men = 1'b1;
@@ -179,15 +185,15 @@ module tb_sram_1p;
     ren = 1'b1;
     step();
     idle();
-    step();
+    step(2);
     @(negedge clk);
-    check(dout === 64'hfeed_f00d_0bad_cafe, $sformatf("read after write: dout %h", dout));
+    check(rdata === 64'hfeed_f00d_0bad_cafe, $sformatf("read after write: rdata %h", rdata));
     step();
 
-    // A write leaves dout alone
+    // A write leaves rdata alone
     write(9'd8, 64'h0);
     step(2);
-    check(dout === 64'hfeed_f00d_0bad_cafe, "dout changed on a write");
+    check(rdata === 64'hfeed_f00d_0bad_cafe, "rdata changed on a write");
 
     // Enables low, or MEN low, perform nothing
     men = 1'b0;
@@ -239,9 +245,9 @@ module tb_sram_1p;
     lanes = 4'b0101;
     step();
     idle();
-    step();
+    step(2);
     @(negedge clk);
-    check(dout === 64'haaaa_5678_cccc_def0, $sformatf("write-through: dout %h", dout));
+    check(rdata === 64'haaaa_5678_cccc_def0, $sformatf("write-through: rdata %h", rdata));
     step();
 
     // Random traffic against the model, a new request every cycle
