@@ -667,3 +667,83 @@ the gap words' saturation mask.
 Not checked in this review: synthesis and timing of the new logic beyond
 the tree stage (H4), mutants, gate-level and scan-shift simulation on a
 netlist with the change, and the full-height workload.
+
+Review of the channel nets
+--------------------------
+
+Each bank channel carried about 430 nets, 142 of them the BIST bus, since
+every 1P wrapper kept its own BIST registers. BIST now enters each pair's
+request path ahead of the request registers, one ``bist_bm`` register
+serves both macros of a pair, and the guard is computed once in the buffer
+(commit 057558c), so a channel carries 354 nets and the top has 1,383 fewer
+flops. A second commit moved the read capture flops to the channel's east
+mouth (02db5c2). Both were worked through against the statement of work
+alone, with the top bench, the buffer's unit bench, a directed testbench
+with a monitor on every macro's enables, and one-net timing models at the
+slow corner. No functional fault was found. The cases that came out right
+include a core write granted in the first cycle of ``bist_en``, masked
+writes read back at the ports' five-cycle latency, ``bist_sel`` alternating
+between the two macros of a pair, both halves of a bank read in one cycle,
+a core reset during BIST and the exit with queued core writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - The macro is 784.48 um wide and ``A_DOUT[0]`` lies 10.6 um from
+       its west edge, so the mouth capture put up to 790 um of wire, and a
+       buffer at the pin, between a 6.42 ns access and the flop. On the
+       one-net model that costs 0.43 to 0.62 ns on a path that already
+       failed after the tree, and no script placed those flops at the
+       mouth.
+     - high
+     - The capture flops are back in the wrapper, inside the fence
+       (commit ca001ba reverts 02db5c2).
+     - Bench, coverage and mutants after the revert (16/16, 2,583); the
+       read capture paths on the next routed top.
+   * - J2
+     - ``bist_a = bist_hit_a && grant_a == '0`` put an OR of eleven grants
+       on the select of the 78-bit request mux, an ``and4_1`` with 141
+       loads: grant to request register 3.56 ns without wires, against
+       0.60 ns before.
+     - moderate
+     - BIST takes the macro on the buffer's ``hold_q``, during which the
+       arbiters grant nothing (commit 132a6c0): 0.67 ns on the same model.
+     - Bench 16/16, ``tb_pbuf``, ``tb_bist`` and the directed testbench
+       pass with it.
+   * - J3
+     - ``tb_sram_1p`` and ``tb_bist`` drove the removed wrapper ports and
+       no longer built, so the new request port, the pair's BIST mux and
+       the guard had no unit test.
+     - moderate
+     - Both rewritten from the specification (``tb_bist`` now on
+       ``vdec_bist`` and ``vdec_pbuf``), then ``tb_sram_1p`` moved to
+       ``rdata`` at ``t+3`` with the revert.
+     - Both pass, and fail on copies with a guard cycle removed, the mask
+       ignored, the lanes reversed or the read-back select unpipelined.
+   * - J4
+     - The specification credited the guard cycles to the datasheet,
+       whose rule concerns ``A_BIST_EN`` (tied low), and said the guard
+       keeps MEN low either side of a change, where it gives only the
+       cycle after.
+     - minor
+     - The specification now states what the guard gives.
+     - None needed.
+   * - J5
+     - The floorplan document and the macro script's comments gave the
+       old net count and fence filling.
+     - minor
+     - Corrected.
+     - None needed.
+
+Not checked in this review: placement, tree and route of the changed top
+(the fences now hold far fewer cells, and the first timing-driven
+placement of 95d82a5 diverged in them, GPL-0307), gate-level simulation,
+equivalence, scan shift, the full-height workload, and the clock power of
+the capture flops.
