@@ -278,17 +278,29 @@ dict for {name net} $dirty {
 }
 puts "eco edits: [llength $changed] cells new or resized, $removed removed, wires of $destroyed nets destroyed"
 
+# Nets that keep their wires lose their guides, so that the router leaves
+# them alone, and their guides are kept aside for the rounds after the route
+set ::eco_saved_guides [dict create]
+proc eco_keep_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getGuides]] == 0} continue
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$guide isCongested] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set ::eco_saved_guides [$net getName] $boxes
+    $net clearGuides
+  }
+}
+
 if {$reroute_all} {
   set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) : "-allow_congestion"}]
   global_route {*}$grt_args
 } else {
   global_route -end_incremental -allow_congestion
-  if {$reroute eq "changed"} {
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} continue
-      if {[$net getWire] ne "NULL"} { $net clearGuides }
-    }
-  }
+  if {$reroute eq "changed"} { eco_keep_wires }
 }
 
 # Antennas are repaired on the global route only. A repair after the
@@ -327,10 +339,70 @@ if {![info exists ::env(VDEC_ECO_ANTENNAS)] || $::env(VDEC_ECO_ANTENNAS)} {
 }
 
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+# Among kept wires the router settles within a few passes (on the partition
+# 8,712, 784, 605, 222, 179, 169, 168 and 162 violations), and what is left
+# needs the rounds below, so VDEC_ECO_ROUTE_PASSES can bound each route
+if {[env_var_exists_and_non_empty VDEC_ECO_ROUTE_PASSES]} {
+  lappend drt_args -droute_end_iter $::env(VDEC_ECO_ROUTE_PASSES)
+} elseif {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$drt_args
+
+# A kept wire that a new route runs into stays as it is, since it has no
+# guide, and the router left 162 violations on the partition that way, most
+# of them Metal2 shorts. Each round takes the nets that the router's report
+# names, destroys their wires, gives back their guides and routes again.
+proc eco_report_nets {report} {
+  set names {}
+  if {![file exists $report]} { return $names }
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      regsub {^net:} $source {} name
+      if {$name ni $names} { lappend names $name }
+    }
+  }
+  close $file
+  return $names
+}
+set rip_rounds [expr {[info exists ::env(VDEC_ECO_RIP_ROUNDS)] ? $::env(VDEC_ECO_RIP_ROUNDS) : 3}]
+if {$reroute eq "changed"} {
+  for {set round 1} {$round <= $rip_rounds} {incr round} {
+    # The nets routed in the last round keep their wires too from now on
+    eco_keep_wires
+    set ripped 0
+    foreach name [eco_report_nets $::env(REPORTS_DIR)/5_eco_drc.rpt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![dict exists $::eco_saved_guides $name]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      foreach box [dict get $::eco_saved_guides $name] {
+        lassign $box layer via_layer congested x0 y0 x1 y1
+        set rect [odb::Rect]
+        $rect init $x0 $y0 $x1 $y1
+        odb::dbGuide_create $net $layer $via_layer $rect $congested
+      }
+      dict unset ::eco_saved_guides $name
+      incr ripped
+    }
+    utl::info FLW 834 "ECO route round $round: wires of $ripped kept nets destroyed and routed again"
+    if {$ripped == 0} {
+      set violations 0
+      if {[file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
+        set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+      }
+      if {$violations > 0} {
+        utl::warn FLW 835 "ECO route: $violations violations left, none on a kept net that the report names"
+      }
+      break
+    }
+    detailed_route {*}$drt_args
+  }
+}
 # Diodes that the antenna repair left on top of other cells go, so that the
 # router's database is legal (flow/scripts/eco_diodes.tcl)
 source [file join [file dirname [info script]] eco_diodes.tcl]

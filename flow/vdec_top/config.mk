@@ -118,8 +118,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # Hold endpoints the repair leaves get delay cells in front of their own pin
 # (flow/scripts/hold_fallback.tcl): on the second probe from synthesis the
 # repair took its buffer back in every pass on one scan input, 0.304 ns short
-# Antennas are repaired on the global route, jumpers first and then diodes
-# (flow/scripts/grt_antennas.tcl), ahead of the hold fallback
+# Antennas are repaired on the global route (flow/scripts/grt_antennas.tcl),
+# ahead of the hold fallback
 # (flow/vdec_top/post_grt.tcl). The flow's own repair there stays off, since
 # its diodes could not be legalized (DPL-0036 on 97 of 391 diodes on the
 # timing-driven placement), and so does the repair after the detailed route,
