@@ -543,3 +543,21 @@ diagnosis and the fix.
      - -
      - -
      - ``2026-12-22_top_placement_modes``
+   * - idwt, pipelined odd step, clean clone (d65491e)
+     - sign-off whole run after the ECO's route of every wire (not adopted)
+     - -1.291
+     - -26.44
+     - -0.068
+     - 0
+     - 0 (0 antenna nets)
+     - 749,150
+     - ``2026-12-22_idwt_pipelined_rebuild``
+   * - top, channel nets, timing-driven at 0.55, east clock pins (132a6c0)
+     - global route with repair, fallback and antenna repair, estimates
+     - -0.193
+     - -242.6
+     - +0.000
+     - 0
+     - -
+     - -
+     - ``2026-12-22_top_channel_nets``

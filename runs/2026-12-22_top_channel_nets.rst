@@ -1,0 +1,74 @@
+Top with the channel nets cut
+=============================
+
+The timing-driven placement of the top (top placement modes run record)
+left all of its 111 global-route overflows at the west mouths of two bank
+channels, where the BIST bus and the dequantizer's requests enter. BIST now
+enters each pair's request path ahead of the request registers, so a
+channel carries 354 nets instead of 431 and the top has 1,383 fewer flops
+(design review rows J1 to J5). We took the top of 132a6c0 through its
+global route on the rebuilt partition's tree-stage views
+(``runs/2026-12-22_idwt_pipelined_rebuild.rst``), at 4 threads to the tree
+and 6 for the global route.
+
+A first placement of 95d82a5, where the read capture flops had also left
+the wrappers, diverged in global placement (GPL-0307 at iteration 230): the
+channel fences held 12.9% of their area, and their overflow rose as the
+timing-driven weights came in. With the capture flops back in the wrappers
+the fences hold 23.4%, and the placement ended normally. A copy placed
+with ``MAX_PLACE_STEP_COEF = 1.03`` also ended; it was stopped at its tree
+stage and is not compared here.
+
+Stages
+------
+
+::
+
+    3_3_place_gp        17:06    timing-driven, density 0.55
+    4_1_cts             12:55    partition pin 1.026 ns, registers' mean 3.571 ns (slow);
+                                 setup -0.236 ns after repair (u_idwt/scan_en), 1,504 hold buffers
+    5_1_grt             first pass: 1 overflow (Metal5); repair: setup -0.193 ns (9 endpoints),
+                                 hold -0.028 ns, then 17 delay cells of the hold fallback
+                                 antennas: 657 nets, 281 diodes, 32 without a site (DPL-0036),
+                                 the stage's route made again: no overflow, 546 antenna nets
+
+=====================================  ==============  ==============  ==============
+                                       record (6af7ba4 timing-driven,  channel nets
+                                       flow)           old RTL         (132a6c0)
+=====================================  ==============  ==============  ==============
+global route overflow                  377             111             0
+wire length                            not measured    9.07 m          8.60 m
+setup after the stage's repair         -0.130 ns       -0.143 ns       -0.193 ns
+=====================================  ==============  ==============  ==============
+
+The placement picture is ``doc/vdec_top_place_channel_nets.png`` and the
+first pass's congestion map ``doc/vdec_top_congestion_channel_nets.png``
+(one overflow left).
+
+The partition's registers
+-------------------------
+
+With the clock pins on the east edge the partition's pin is clocked at
+1.026 ns and its registers, 2.62 ns further in, at about 3.65 ns, 0.08 ns
+after the top's mean of 3.571 ns. The views are those of the partition's
+tree stage, so this is the tree's estimate and not yet a flat timing.
+
+Antennas
+--------
+
+``flow/scripts/grt_antennas.tcl`` runs in the global-route stage with the
+fences open. Its first form, jumpers alone and then diodes, stopped the
+stage: the jumper pass left no global route (GRT-0045), and the stage's
+parasitics then failed (EST-0005), so 15 minutes of repair were lost. In
+its second form one repair call inserted 281 diodes, 32 more found no
+site, and the repair again left no global route. The hook makes the route
+again, which keeps the diodes but loses the jumpers, so the check after
+it counts 546 of the 657 antenna nets. What the detailed route leaves is
+the antenna check's figure.
+
+Not checked
+-----------
+
+The detailed route (``make top-route-continue`` at 8 threads) was started
+at 22:23 and had not ended when this record was written. Nothing after the
+global route, and no sign-off check, has run on this top.
