@@ -359,9 +359,13 @@ proc eco_report_nets {report} {
   set file [open $report]
   foreach line [split [read $file] "\n"] {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      regsub {^net:} $source {} name
-      if {$name ni $names} { lappend names $name }
+    # The report escapes brackets and slashes in names (wa_entry\[42\]),
+    # and the database may hold either form
+    foreach source [split [string trim $sources] " "] {
+      if {![regsub {^net:} $source {} name]} continue
+      foreach form [list $name [string map {\\ {}} $name]] {
+        if {[[ord::get_db_block] findNet $form] ne "NULL" && $form ni $names} { lappend names $form }
+      }
     }
   }
   close $file
