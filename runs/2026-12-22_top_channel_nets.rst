@@ -9,7 +9,7 @@ channel carries 354 nets instead of 431 and the top has 1,383 fewer flops
 (design review rows J1 to J5). We took the top of 132a6c0 through its
 global route on the rebuilt partition's tree-stage views
 (``runs/2026-12-22_idwt_pipelined_rebuild.rst``), at 4 threads to the tree
-and 6 for the global route.
+and 6 for the global route, then routed it at 8 threads.
 
 A first placement of 95d82a5, where the read capture flops had also left
 the wrappers, diverged in global placement (GPL-0307 at iteration 230): the
@@ -32,14 +32,16 @@ Stages
                                  antennas: 657 nets, 281 diodes, 32 without a site (DPL-0036),
                                  the stage's route made again: no overflow, 546 antenna nets
 
-=====================================  ==============  ==============  ==============
-                                       record (6af7ba4 timing-driven,  channel nets
-                                       flow)           old RTL         (132a6c0)
-=====================================  ==============  ==============  ==============
-global route overflow                  377             111             0
-wire length                            not measured    9.07 m          8.60 m
-setup after the stage's repair         -0.130 ns       -0.143 ns       -0.193 ns
-=====================================  ==============  ==============  ==============
+=====================================  ================  ================  ================
+                                       record (6af7ba4   timing-driven,    channel nets
+                                       flow)             old RTL           (132a6c0)
+=====================================  ================  ================  ================
+global route overflow                  377               111               0
+detailed route to no violation         1 h 47 min and    not run           33 min
+                                       three rounds
+wire length at global route            not measured      9.07 m            8.60 m
+setup after the stage's repair         -0.130 ns         -0.143 ns         -0.193 ns
+=====================================  ================  ================  ================
 
 The placement picture is ``doc/vdec_top_place_channel_nets.png`` and the
 first pass's congestion map ``doc/vdec_top_congestion_channel_nets.png``
@@ -66,9 +68,27 @@ again, which keeps the diodes but loses the jumpers, so the check after
 it counts 546 of the 657 antenna nets. What the detailed route leaves is
 the antenna check's figure.
 
+Detailed route
+--------------
+
+``make top-route-continue top-final`` at 8 threads, started 22:23. The
+route ended with no violation after nine passes in 33 min 25 s, where the
+record's route had needed ten passes (1 h 47 min at 10 threads) and three
+continuation rounds::
+
+    this top     43547 22655 21036 946 47 22 22 2 0
+    record       55595 27670 25346 4061 1500 983 810 633 549 361 196, then rounds of 20, 30 and 60
+
+The continuation rounds then found nothing (0 violations each, 11 minutes
+of reading and checking), and the final stage wrote the extraction and the
+GDS, with the partition's GDS of its d65491e rebuild merged in. The route
+stage's own antenna check counts 514 nets. The routed picture is
+``doc/vdec_top_routed_channel_nets.png`` (fillers shown).
+
 Not checked
 -----------
 
-The detailed route (``make top-route-continue`` at 8 threads) was started
-at 22:23 and had not ended when this record was written. Nothing after the
-global route, and no sign-off check, has run on this top.
+Only the sign-off command's timing and antenna checks have run on this
+top (below). The routing, DRC, LVS, function and project checks have not,
+and its timing rests on the partition's tree-stage views, not on a routed
+partition's.
