@@ -80,5 +80,33 @@ their own, and the write FIFOs' gated trees now reach 1.010 ns of port
 skew and 401 ps of clock slew at ``u_write_low/g_entry[2]``. The reset's
 recovery into ``u_hlift`` fails by 0.325 ns.
 
+ECO with the changed nets only
+------------------------------
+
+The ECO's form that keeps every unchanged wire (``VDEC_ECO_REROUTE =
+changed``) had met 139,192 violations by 30% of its first pass on an earlier
+partition. Its first extraction ran in the ECO's own session, and that
+extraction drops the router's patch wires from every net, so every kept
+wire came to the router with minimum-area errors. The extraction now runs
+in a session of its own (``flow/scripts/eco.tcl``). On a copy of this
+rebuild's routed database, at 4 threads, with the same repair (152 cells
+new or resized), the ECO destroyed the wires of 2,499 nets instead of
+38,162, and the router went::
+
+    first route (8 passes)   8712 784 605 222 179 169 168 162
+    round 1 (148 nets)       1634 241 191 168 161 ...
+    rounds 2 and 3           the same 148 nets, 161 each time
+    eco after: setup -2.014 ns (TNS -71.97), hold 0.012 ns, slew violations 131
+
+The 161 are Metal2 shorts between a new or resized cell's nets and kept
+nets beside them (a tree leaf net against a new buffer's net, for
+example). The rounds destroy the kept nets that the router's report names
+and give back their guides, but the router put them back into the same
+conflicts, so the form does not yet end clean, and its extraction with
+shorts left is no timing figure. A first reading of the report matched
+only 89 of 149 names, since the report escapes brackets; that is fixed.
+The likely way out is to let the legalizer move the neighbours of each
+new cell too and destroy their nets, which was not tried.
+
 The rebuild is not adopted. It stays in the work folder of the clean
 clone and is not the partition of record.
