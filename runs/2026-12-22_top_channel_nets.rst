@@ -85,10 +85,45 @@ GDS, with the partition's GDS of its d65491e rebuild merged in. The route
 stage's own antenna check counts 514 nets. The routed picture is
 ``doc/vdec_top_routed_channel_nets.png`` (fillers shown).
 
+Timing and antennas at sign-off
+-------------------------------
+
+``signoff run signoff/vdec_top.toml --only timing,antenna`` on the final
+database, with the partition's tree-stage views (``-D idwt``), at 8 jobs
+(``SIGNOFF PARTIAL``; corners, parasitics, constraints, exceptions and SDC
+pass)::
+
+    fail setup/func/slow_1p08V_125C: -0.78374 ns, u_pbuf/hold_q to u_pbuf/g_pair[2].u_pair/u_sram_a/wdata_q[35]; 45 of 18303 endpoints
+    fail hold/func/fast_1p32V_m40C: -0.077809 ns, bist_bm[35] to u_bist/b_bm[35]; 13 endpoints
+    fail hold/shift/typ_1p20V_25C: -0.050053 ns, cs_data[3] to u_csin/input_data[3]; 16 endpoints
+    fail slew/func/slow_1p08V_125C: 405 pins over; worst u_csin/u_fifo_high/_152_/A0 2.06 ns
+    fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_csin/u_fifo_high/u_macro/B_DOUT[11] 104.8 fF (at most 64)
+    fail slew/func/typ_1p20V_25C (clock): 154.26 ps, u_pbuf/g_pair[1].u_pair/u_sram_a/wdata_q[4]/CLK; 1 of 8151 pins
+    fail nets: 514 nets break an antenna rule; b_addr[3] on Metal2 at place39583/A (ratio 233.23)
+
+=====================================  ================  ================
+                                       top of record     this top
+                                       (6af7ba4)         (132a6c0)
+=====================================  ================  ================
+setup, slow corner                     -1.401 ns (385)   -0.784 ns (45)
+hold, worst corner                     -0.306 ns         -0.078 ns
+pins over the transition limit, slow   1,520             405
+clock slew, typical                    900 ps (3 pins)   154 ps (1 pin)
+port skew, shift mode                  1.234 ns          met
+antenna nets                           590               514
+=====================================  ================  ================
+
+Neither top has had a post-route repair. The worst setup path now starts
+at the buffer's ``hold_q``, which gates every arbiter and, since commit
+132a6c0, also selects BIST in every pair's request mux. It runs through an
+arbiter's grant logic into a bank's request register, 4.2 ns of logic and
+wire after a clock arrival of 3.62 ns. A copy of ``hold_q`` beside each
+arbiter and pair is the candidate fix. The capacitance misses are the
+codestream FIFO macro's read pins.
+
 Not checked
 -----------
 
-Only the sign-off command's timing and antenna checks have run on this
-top (below). The routing, DRC, LVS, function and project checks have not,
-and its timing rests on the partition's tree-stage views, not on a routed
-partition's.
+The routing, DRC, LVS, function and project checks have not run on this
+top, and its timing rests on the partition's tree-stage views, not on a
+routed partition's.
