@@ -8,14 +8,6 @@ synth = "build/flow/vdec_idwt/results/1_2_yosys.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["sdc/vdec_idwt.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/vdec_idwt.shift.sdc"]
-
 # Port budgets inside the top, derived from its floorplan in the floorplan document
 [[timing.port]]
 name = "hl_*"

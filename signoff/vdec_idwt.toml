@@ -5,3 +5,11 @@ name = "vdec_idwt"
 # the same synthesis (an ECO's) with -D layout=FOLDER
 [vars]
 layout = "build/flow/vdec_idwt/results"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/vdec_idwt.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/vdec_idwt.shift.sdc"]

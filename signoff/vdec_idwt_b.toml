@@ -32,3 +32,12 @@ min = 0.0
 figure = "cells_moved_percent"
 value = "100.0 * cells_moved / synth_cells"
 max = 3.0
+
+# A's constraints with the B stepping's hold uncertainty and transition
+[[mode]]
+name = "func"
+sdc = ["sdc/vdec_idwt.func.sdc", "sdc/vdec_idwt_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/vdec_idwt.shift.sdc", "sdc/vdec_idwt_b.sdc"]

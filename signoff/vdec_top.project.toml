@@ -8,14 +8,6 @@ synth = "$synth/1_2_yosys.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["sdc/vdec_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/vdec_top.shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

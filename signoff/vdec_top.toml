@@ -10,3 +10,11 @@ name = "vdec_top"
 layout = "build/flow/vdec_top/results"
 synth = "build/flow/vdec_top/results"
 idwt = "build/flow/vdec_idwt/results"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/vdec_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/vdec_top.shift.sdc"]

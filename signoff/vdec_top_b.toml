@@ -32,3 +32,12 @@ min = 0.0
 figure = "cells_moved_percent"
 value = "100.0 * cells_moved / synth_cells"
 max = 3.0
+
+# A's constraints with the B stepping's hold uncertainty and transition
+[[mode]]
+name = "func"
+sdc = ["sdc/vdec_top.func.sdc", "sdc/vdec_top_b.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/vdec_top.shift.sdc", "sdc/vdec_top_b.sdc"]
