@@ -121,9 +121,16 @@ wire after a clock arrival of 3.62 ns. A copy of ``hold_q`` beside each
 arbiter and pair is the candidate fix. The capacitance misses are the
 codestream FIFO macro's read pins.
 
+The routing check (``--only routing,lvs``) passes: 6 of 6 items, no open
+and no short. LVS did not conclude: it stopped on the partition
+(``error inside/vdec_idwt: nothing shows that this macro is clean``),
+because the partition's own whole run, whose LVS passed on the same GDS,
+ran in another work folder where the top's run does not look. That is a
+set-up of this trial, not a layout finding.
+
 Not checked
 -----------
 
-The routing, DRC, LVS, function and project checks have not run on this
-top, and its timing rests on the partition's tree-stage views, not on a
-routed partition's.
+The DRC, LVS (see above), function and project checks have not run on
+this top, and its timing rests on the partition's tree-stage views, not
+on a routed partition's.
