@@ -18,6 +18,7 @@
   "rtl/vdec_idwt_odd.sv",
   "rtl/vdec_idwt_reader.sv",
   "rtl/vdec_idwt_rowstore.sv",
+  "rtl/vdec_idwt_rstpipe.sv",
   "rtl/vdec_pbuf.sv",
   "rtl/vdec_pbuf_arb.sv",
   "rtl/vdec_pbuf_pair.sv",

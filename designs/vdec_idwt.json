@@ -10,6 +10,7 @@
   "rtl/vdec_idwt_odd.sv",
   "rtl/vdec_idwt_reader.sv",
   "rtl/vdec_idwt_rowstore.sv",
+  "rtl/vdec_idwt_rstpipe.sv",
   "rtl/vdec_vlift.sv",
   "rtl/vdec_sram_2p512x32.sv",
   "rtl/vdec_clkgate.sv"

@@ -132,14 +132,41 @@ module vdec_idwt (
   output logic [3:0]  scan_out
 );
 
+  // Reset pipeline: one stage for each engine and one for the rest, each
+  // releasing one clk edge after the port
+  logic rst_core_n;
+  logic rst_hlift_n;
+  logic rst_vlift_n;
+
+  vdec_idwt_rstpipe u_rst_core (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rst_core_n)
+  );
+
+  vdec_idwt_rstpipe u_rst_hlift (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rst_hlift_n)
+  );
+
+  vdec_idwt_rstpipe u_rst_vlift (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rst_vlift_n)
+  );
+
   // W is a multiple of 64, so only its upper bits are kept
   logic [4:0]  width_blocks;
   logic [10:0] width;
   logic        horizontal_sat;
   logic        vertical_sat;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       width_blocks <= '0;
       ev_sat <= 1'b0;
     end else begin
@@ -162,7 +189,7 @@ module vdec_idwt (
 
   vdec_hlift u_hlift (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_hlift_n),
     .scan_en      (scan_en),
     .abort        (abort),
     .width        (width),
@@ -220,7 +247,7 @@ module vdec_idwt (
 
   vdec_idwt_rowstore u_rowstore (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_core_n),
     .bist_en    (bist_en),
     .bist_sel   (bist_sel),
     .bist_men   (bist_men),
@@ -242,7 +269,7 @@ module vdec_idwt (
   // Vertical engine
   vdec_vlift u_vlift (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_vlift_n),
     .scan_en         (scan_en),
     .abort           (abort),
     .width           (width),

@@ -331,21 +331,30 @@ module vdec_pbuf (
   // Bank hold, from bist_en seen one to three cycles back. The arbiters keep
   // granting in the first cycle of bist_en, so the BIST enable never reaches
   // the request logic combinationally.
+  // The hold register is kept in eight copies, one beside each macro's
+  // arbiter and request path (the keep attribute stops synthesis from
+  // merging them): a single register fanned out to all eight arbiters was
+  // the start of the top's worst setup path.
   logic [1:0] bist_en_q;
-  logic       hold_q;
   logic [7:0] hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en_q <= '0;
-      hold_q <= 1'b0;
     end else begin
       bist_en_q <= {bist_en_q[0], bist_en};
-      hold_q <= bist_en || bist_en_q[0] || bist_en_q[1];
     end
   end
 
-  assign hold = {8{hold_q}};
+  for (genvar m = 0; m < 8; m++) begin : g_hold
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold[m] <= 1'b0;
+      end else begin
+        hold[m] <= bist_en || bist_en_q[0] || bist_en_q[1];
+      end
+    end
+  end
 
   // BIST guard. An access in the cycle of a change of bist_en or bist_sel, or
   // in the cycle after, is dropped, so MEN stays low for at least one cycle
@@ -424,7 +433,7 @@ module vdec_pbuf (
         .bist_hit_a (bist_hit[p]),
         .bist_hit_b (bist_hit[4+p]),
         .bist_go    (bist_go),
-        .bist_hold  (hold_q),
+        .bist_hold  (hold[p]),
         .bist_wen   (bist_wen),
         .bist_ren   (bist_ren),
         .bist_addr  (bist_addr),

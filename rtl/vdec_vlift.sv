@@ -486,7 +486,7 @@ module vdec_vlift (
   logic [3:0][15:0] high_before;
   logic [3:0][15:0] even_value;
   logic [3:0]       even_sat;
-  logic             use_stored;
+  logic [3:0]       use_stored;
 
   // The second sweep passes x[2n] through the even step with d and d[n-1] at
   // zero, since (4s + 1) >> 2 is s; that keeps a mux off the adder's output.
@@ -495,17 +495,30 @@ module vdec_vlift (
       low <= '0;
       high <= '0;
       previous <= '0;
-      use_stored <= 1'b0;
     end else begin
       low <= lo_head;
       high <= second ? '0 : hi_head;
       previous <= second ? lo_head : xp_head;
-      use_stored <= !first && !second;
+    end
+  end
+
+  // The row-store select is kept in one register per column (the keep
+  // attribute stops synthesis from merging them): a single register fanned
+  // out to all 64 mux bits through 3 ns of buffers.
+  for (genvar q = 0; q < 4; q++) begin : g_use_stored
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        use_stored[q] <= 1'b0;
+      end else begin
+        use_stored[q] <= !first && !second;
+      end
     end
   end
 
   assign stored = rs_rd_data;
-  assign high_before = use_stored ? stored : high;
+  for (genvar q = 0; q < 4; q++) begin : g_high_before
+    assign high_before[q] = use_stored[q] ? stored[q] : high[q];
+  end
 
   for (genvar q = 0; q < 4; q++) begin : g_even
     vdec_idwt_even u_even (

@@ -168,3 +168,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Reports. The stock metrics took 2.5 minutes a stage, mostly in power
 # activity, so top-report gives the figures instead.
 export SKIP_REPORT_METRICS = 1
+
+# Transition is repaired toward 0.8 ns, a third inside the constraints'
+# 1.2 ns (SLEW_MARGIN, a flow setting; the limits stay as they are), so that
+# the B stepping's 0.8 ns limit leaves its ECO only what routing moved. A's
+# routed databases had 3,299 pins over 0.8 ns at this level (run record of the
+# B limits' first look), more than 1,500 added cells could mend.
+export SLEW_MARGIN = 33
