@@ -15,7 +15,7 @@ report = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place
   QT_QPA_PLATFORM=offscreen RUN_LOG_NAME_STEM=report_$(2)
 
 .PHONY: rtl-snapshot idwt-lanes idwt-synth idwt-place idwt-repair idwt-tree idwt-grt idwt-route idwt-eco idwt-final idwt-report idwt-abstract
-.PHONY: top-synth top-place top-repair top-tree top-grt top-grt-probe top-route top-route-continue top-eco top-final top-report
+.PHONY: top-synth top-place top-repair top-tree top-grt top-grt-probe top-route top-route-continue top-eco top-final top-report top-spef top-abstract
 .PHONY: floorplan-check floorplan-check-bad flow-clean unit-table
 
 # Only files whose content changed are replaced, so that the flow's date
@@ -149,6 +149,59 @@ idwt-abstract:
 	    sed -i "1s/^library (vdec_idwt)/library (vdec_idwt_$$corner)/" $(IDWT_RESULTS)/vdec_idwt_$$corner.lib; \
 	  done; \
 	  touch $(IDWT_VIEWS_MARK); \
+	fi
+
+# Hand-off views of a stepping's final database, written into a folder of
+# their own beside its results so that the flow's views stay as they are.
+# The B stepping's databases are the ECO's (vdec_top_b on the partition of
+# vdec_idwt_b). HANDOFF_LEVEL=vdec_idwt with HANDOFF_RESULTS runs the same
+# steps on a partition database.
+STEPPING ?= A
+ifeq ($(filter A B,$(STEPPING)),)
+$(error STEPPING is A or B, not '$(STEPPING)')
+endif
+stepping_suffix = $(if $(filter B,$(STEPPING)),_b)
+HANDOFF_LEVEL ?= vdec_top
+HANDOFF_RESULTS ?= $(FLOW_WORK)/$(HANDOFF_LEVEL)$(stepping_suffix)/results
+HANDOFF_IDWT ?= $(FLOW_WORK)/vdec_idwt$(stepping_suffix)/results
+HANDOFF_VIEWS ?= $(patsubst %/,%,$(dir $(HANDOFF_RESULTS)))/handoff
+handoff_orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(HANDOFF_LEVEL)/config.mk NUM_CORES=$(FLOW_CORES) \
+  IDWT_DIR=$(HANDOFF_IDWT) WORK_HOME=$(HANDOFF_VIEWS) RESULTS_DIR=$(HANDOFF_VIEWS) LOG_DIR=$(HANDOFF_VIEWS)/logs \
+  REPORTS_DIR=$(HANDOFF_VIEWS)/reports OBJECTS_DIR=$(HANDOFF_VIEWS)/objects
+# A step is redone when the final database is newer than its mark
+handoff_stale = [ ! -f $(HANDOFF_VIEWS)/$(1).done ] || [ $(HANDOFF_RESULTS)/6_final.odb -nt $(HANDOFF_VIEWS)/$(1).done ]
+
+# Extraction with the platform's rules, then a copy per corner at
+# sign-off's capacitance scale (flow/scripts/handoff_spef.tcl)
+top-spef:
+	[ -f $(HANDOFF_RESULTS)/6_final.odb ] || { echo "top-spef: no final database in $(HANDOFF_RESULTS)"; exit 1; }
+	if $(call handoff_stale,spef); then \
+	  rm -f $(HANDOFF_VIEWS)/spef.done; mkdir -p $(HANDOFF_VIEWS); \
+	  ln -sfn $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_VIEWS)/6_handoff.odb; \
+	  $(handoff_orfs) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/handoff_spef.tcl RUN_LOG_NAME_STEM=handoff_spef || exit 1; \
+	  touch $(HANDOFF_VIEWS)/spef.done; \
+	fi
+
+# Abstract and timing models, one corner per session as for the partition's
+# views, each named after its corner and read with its own corner's SPEF.
+# The partition's views above read the unscaled extraction at every corner.
+# On the partition's final database of d65491e the scaled slow model came
+# out up to 0.34 ns later in its arcs and constraints (clk to
+# hl_wb_wdata[24], setup of scan_en).
+top-abstract: top-spef
+	if $(call handoff_stale,abstract); then \
+	  rm -f $(HANDOFF_VIEWS)/abstract.done; \
+	  grep -v '^set_driving_cell' $(HANDOFF_RESULTS)/6_final.sdc > $(HANDOFF_VIEWS)/6_handoff.sdc || exit 1; \
+	  for corner in slow fast typ; do \
+	    ln -sfn $(HANDOFF_LEVEL)_$$corner.spef $(HANDOFF_VIEWS)/6_handoff.spef; \
+	    $(handoff_orfs) ABSTRACT_SOURCE=6_handoff CORNERS=$$corner do-generate_abstract || exit 1; \
+	    mv $(HANDOFF_VIEWS)/logs/generate_abstract.log $(HANDOFF_VIEWS)/logs/generate_abstract_$$corner.log; \
+	    sed -i "1s/^library ($(HANDOFF_LEVEL))/library ($(HANDOFF_LEVEL)_$$corner)/" $(HANDOFF_VIEWS)/$(HANDOFF_LEVEL)_$$corner.lib; \
+	    head -1 $(HANDOFF_VIEWS)/$(HANDOFF_LEVEL)_$$corner.lib | grep -q "^library ($(HANDOFF_LEVEL)_$$corner)" \
+	      || { echo "top-abstract: $(HANDOFF_LEVEL)_$$corner.lib does not open with its own library name"; exit 1; }; \
+	  done; \
+	  rm -f $(HANDOFF_VIEWS)/6_handoff.spef; \
+	  touch $(HANDOFF_VIEWS)/abstract.done; \
 	fi
 
 top-synth:

@@ -26,6 +26,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(IDWT_DIR)/vdec_idwt_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(IDWT_DIR)/vdec_idwt_fast.lib
+# The typical corner is read only for the hand-off's timing model
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(IDWT_DIR)/vdec_idwt_typ.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 # Sign-off extracts the slow corner with 12% more capacitance and the fast
 # corner with 12% less, so the estimates and the ECO's extraction do too
