@@ -509,6 +509,10 @@ target                   what it does
 ``top-route-continue``   the route's continuation rounds, filler cells
 ``top-eco``              post-route ECO, kept apart from the final stage
 ``top-final``            final report with extraction, GDS
+``top-spef``             hand-off extraction of a stepping's final database,
+                         one SPEF per corner at sign-off's capacitance scale
+``top-abstract``         hand-off LEF and Liberty (slow, fast, typical), one
+                         corner per session, each with its corner's SPEF
 ``top-report``           figures and picture of the top after detailed
                          placement
 ``floorplan-check``      both levels against the floorplan and scan targets
