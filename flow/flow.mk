@@ -6,10 +6,12 @@ FLOW_CORES ?= 8
 # The flow reads the committed RTL, copied out of git, so that a run names its commit
 FLOW_RTL ?= $(FLOW_WORK)/snapshot/rtl
 
-# One ORFS call per level, each with its own work folder
-orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk NUM_CORES=$(FLOW_CORES) VDEC_RTL=$(FLOW_RTL) \
-  WORK_HOME=$(FLOW_WORK)/$(1) RESULTS_DIR=$(FLOW_WORK)/$(1)/results LOG_DIR=$(FLOW_WORK)/$(1)/logs \
-  REPORTS_DIR=$(FLOW_WORK)/$(1)/reports OBJECTS_DIR=$(FLOW_WORK)/$(1)/objects
+# One ORFS call per level, each with its own work folder (orfs_at: a
+# level's configuration in another folder, as the B stepping's)
+orfs_at = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk NUM_CORES=$(FLOW_CORES) VDEC_RTL=$(FLOW_RTL) \
+  WORK_HOME=$(FLOW_WORK)/$(2) RESULTS_DIR=$(FLOW_WORK)/$(2)/results LOG_DIR=$(FLOW_WORK)/$(2)/logs \
+  REPORTS_DIR=$(FLOW_WORK)/$(2)/reports OBJECTS_DIR=$(FLOW_WORK)/$(2)/objects
+orfs = $(call orfs_at,$(1),$(1))
 report = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl REPORT_STAGE=$(2) \
   REPORT_IMAGE=$(FLOW_WORK)/$(1)/reports/$(2).png OPENROAD_CMD="openroad -gui -exit -no_init -threads $(FLOW_CORES)" \
   QT_QPA_PLATFORM=offscreen RUN_LOG_NAME_STEM=report_$(2)
@@ -131,9 +133,15 @@ idwt-eco: idwt-route
 # port drivers, since write_timing_model would count the clock port's driver
 # into every arc. Each view gets a library name of its own, because the timer
 # keeps only the first of two alike. IDWT_VIEW_SOURCE=4_cts gives early views.
-IDWT_RESULTS = $(FLOW_WORK)/vdec_idwt/results
+IDWT_FOLDER ?= vdec_idwt
+IDWT_RESULTS = $(FLOW_WORK)/$(IDWT_FOLDER)/results
 IDWT_VIEW_SOURCE ?= 6_final
 IDWT_VIEWS = $(firstword $(subst _, ,$(IDWT_VIEW_SOURCE)))_views
+# Each corner's view reads the final extraction with sign-off's capacitance
+# scale for that corner (VDEC_CAP_SCALE in the configuration), written into
+# the SPEF's C_UNIT. Read unscaled at every corner, the slow view of the
+# partition of d65491e was up to 0.34 ns early in its arcs and checks.
+IDWT_CAP_SCALE = slow 1.12 fast 0.88 typ 1.0
 # Redone when the source database is newer than the views' mark.
 IDWT_VIEWS_MARK = $(IDWT_RESULTS)/$(IDWT_VIEWS).done
 idwt-abstract:
@@ -142,10 +150,14 @@ idwt-abstract:
 	  cp $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).odb $(IDWT_RESULTS)/$(IDWT_VIEWS).odb || exit 1; \
 	  grep -v '^set_driving_cell' $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).sdc > $(IDWT_RESULTS)/$(IDWT_VIEWS).sdc || exit 1; \
 	  rm -f $(IDWT_RESULTS)/$(IDWT_VIEWS).spef; \
-	  if [ -f $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).spef ]; then \
-	    cp $(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).spef $(IDWT_RESULTS)/$(IDWT_VIEWS).spef; fi; \
-	  for corner in slow fast typ; do \
-	    $(call orfs,vdec_idwt) ABSTRACT_SOURCE=$(IDWT_VIEWS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  spef=$(IDWT_RESULTS)/$(IDWT_VIEW_SOURCE).spef; \
+	  if [ -f $$spef ] && ! grep -q '^\*C_UNIT 1 PF$$' $$spef; then echo "idwt-abstract: no '*C_UNIT 1 PF' line in $$spef"; exit 1; fi; \
+	  set -- $(IDWT_CAP_SCALE); \
+	  while [ $$# -gt 0 ]; do \
+	    corner=$$1; scale=$$2; shift 2; \
+	    if [ -f $$spef ]; then \
+	      sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $$spef > $(IDWT_RESULTS)/$(IDWT_VIEWS).spef || exit 1; fi; \
+	    $(call orfs_at,vdec_idwt,$(IDWT_FOLDER)) ABSTRACT_SOURCE=$(IDWT_VIEWS) CORNERS=$$corner do-generate_abstract || exit 1; \
 	    sed -i "1s/^library (vdec_idwt)/library (vdec_idwt_$$corner)/" $(IDWT_RESULTS)/vdec_idwt_$$corner.lib; \
 	  done; \
 	  touch $(IDWT_VIEWS_MARK); \
@@ -184,7 +196,7 @@ top-spef:
 
 # Abstract and timing models, one corner per session as for the partition's
 # views, each named after its corner and read with its own corner's SPEF.
-# The partition's views above read the unscaled extraction at every corner.
+# The partition's views above are scaled the same way.
 # On the partition's final database of d65491e the scaled slow model came
 # out up to 0.34 ns later in its arcs and constraints (clk to
 # hl_wb_wdata[24], setup of scan_en).
@@ -238,6 +250,13 @@ top-route:
 # is newer than the database it left is not run again, so that a call cut
 # off between rounds goes on from the last round that ended.
 TOP_CONTINUE_ROUNDS ?= 20 30 60
+# Then the partition's repair-and-route loop for antennas
+# (flow/scripts/eco_antennas.tcl) on the router's database before the
+# fillers, which writes 5_route.odb with the fillers put back. The top's
+# route now ends clean in nine passes, so each round's route has only the
+# repaired nets to take; the top of 132a6c0 had 514 antenna nets without it
+# (top channel nets run record).
+TOP_ANTENNA_ROUNDS ?= 3
 top-route-continue: top-route
 	R=$(FLOW_WORK)/vdec_top/results; \
 	if [ ! -f $$R/route_continue.done ] || [ $$R/5_2_route.odb -nt $$R/route_continue.done ]; then \
@@ -251,6 +270,8 @@ top-route-continue: top-route
 	    touch $$mark; \
 	  done; \
 	  $(call orfs,vdec_top) do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
+	  $(call orfs,vdec_top) VDEC_ECO_ANTENNA_IN=5_2_route.odb VDEC_ECO_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_antennas || exit 1; \
 	  touch $$R/route_continue.done; \
 	fi
 
@@ -288,8 +309,46 @@ paths-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_paths.tcl REPORT_STAGE=$(PATHS_STAGE) \
 	  RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE)
 
+# B stepping: the hold and transition ECO (flow/scripts/eco.tcl with the B
+# constraints on top of A's) on A's final database of each level, in a work
+# folder of its own; A's folders are only read. Setup is repaired as well,
+# unchanged cells stay locked, and only the changed nets and those of the
+# cells within B_NEIGHBOURS um of a new or moved cell are routed again. The
+# tree gets no repeaters, since B keeps A's clock tree. The top's ECO runs
+# on the B partition's views. Redone when A's final database is newer than
+# the mark. Antennas wait for the loop after the detailed route: the
+# repair on the ECO's global route routes its nets again without leave for
+# congestion, and the router then refused every guide (DRT-0352 on the
+# partition of d65491e, after 30 diodes).
+B_NEIGHBOURS ?= 1
+# B repairs transition to its own 0.8 ns limit with a small margin for the
+# changed routes, not to A's flow target a third inside it
+B_SLEW_MARGIN ?= 5
+b_eco = A=$(FLOW_WORK)/$(1)/results; B=$(FLOW_WORK)/$(1)_b/results; \
+	if [ ! -f $$B/eco.done ] || [ $$A/6_final.odb -nt $$B/eco.done ]; then \
+	  rm -rf $(FLOW_WORK)/$(1)_b; mkdir -p $$B || exit 1; \
+	  cp $$A/6_final.odb $$B/5_b_start.odb && cp $$A/6_final.sdc $$B/5_route.sdc && \
+	  cp $$A/clock_period.txt $$B/ || exit 1; \
+	  if [ -f $$A/scan_chains.txt ]; then cp $$A/scan_chains.txt $$B/; fi; \
+	  $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_IN=5_b_start.odb VDEC_ECO_REROUTE=changed SLEW_MARGIN=$(B_SLEW_MARGIN) \
+	    VDEC_ECO_NEIGHBOURS=$(B_NEIGHBOURS) VDEC_ECO_CLOCK_REPEATERS= VDEC_ECO_ANTENNAS=0 VDEC_SDC_EXTRA=$(FLOW_ROOT)/sdc/$(1)_b.sdc \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	  $(call orfs_at,$(1),$(1)_b) $(2) \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas || exit 1; \
+	  $(call orfs_at,$(1),$(1)_b) $(2) do-finish do-gds || exit 1; \
+	  touch $$B/eco.done; \
+	fi
+
+.PHONY: idwt-b top-b
+idwt-b:
+	$(call b_eco,vdec_idwt,)
+	$(MAKE) idwt-abstract IDWT_FOLDER=vdec_idwt_b
+
+top-b:
+	$(call b_eco,vdec_top,IDWT_DIR=$(FLOW_WORK)/vdec_idwt_b/results)
+
 flow-clean:
-	rm -rf $(FLOW_WORK)/vdec_idwt $(FLOW_WORK)/vdec_top
+	rm -rf $(FLOW_WORK)/vdec_idwt $(FLOW_WORK)/vdec_top $(FLOW_WORK)/vdec_idwt_b $(FLOW_WORK)/vdec_top_b
 
 # Floorplan and scan targets on the placed databases
 # Each level is checked at its own stage unless a stage is named

@@ -127,3 +127,23 @@ outline-bad:
 	if grep -q -E '^FAIL (core aspect|flat utilization)' $(LAYOUT_WORK)/outline_bad.log; then \
 	  echo "outline-bad: the check failed the $(OUTLINE_BAD_CORE) um core on its figures, as it should"; \
 	else echo "outline-bad: the check failed, but not on the outline figures"; exit 1; fi
+
+# Cells that the B stepping's ECO added at both levels together, and the
+# cells it moved at each level, from A's and B's final databases
+ECO_PAIRS ?= --pair $(LAYOUT_FLOW)/vdec_idwt/results/6_final.odb $(LAYOUT_FLOW)/vdec_idwt_b/results/6_final.odb \
+  --pair $(LAYOUT_FLOW)/vdec_top/results/6_final.odb $(LAYOUT_FLOW)/vdec_top_b/results/6_final.odb
+# The partition's placed database stands in for A, so the tree's buffers count as added
+ECO_BAD_PAIRS ?= --pair $(LAYOUT_FLOW)/vdec_idwt/results/3_place.odb $(LAYOUT_FLOW)/vdec_idwt_b/results/6_final.odb
+
+.PHONY: eco-cells eco-cells-bad
+eco-cells:
+	$(LAYOUT_PYTHON) $(LAYOUT_SCRIPTS)/eco_cells/eco_cells.py $(ECO_PAIRS)
+
+eco-cells-bad:
+	mkdir -p $(LAYOUT_WORK)
+	if $(LAYOUT_PYTHON) $(LAYOUT_SCRIPTS)/eco_cells/eco_cells.py $(ECO_BAD_PAIRS) > $(LAYOUT_WORK)/eco_cells_bad.log 2>&1; then \
+	  cat $(LAYOUT_WORK)/eco_cells_bad.log; echo "eco-cells-bad: the check passed the placed database as A"; exit 1; fi
+	cat $(LAYOUT_WORK)/eco_cells_bad.log
+	if grep -q '^FAIL .* cells added, over' $(LAYOUT_WORK)/eco_cells_bad.log; then \
+	  echo "eco-cells-bad: the check failed on the added cells, as it should"; \
+	else echo "eco-cells-bad: the check failed, but not on the added cells"; exit 1; fi

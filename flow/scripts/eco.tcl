@@ -14,6 +14,10 @@ load_design $eco_in 5_route.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(VDEC_SDC)
+# The B stepping's constraints go on top of A's
+if {[env_var_exists_and_non_empty VDEC_SDC_EXTRA]} {
+  foreach sdc $::env(VDEC_SDC_EXTRA) { source $sdc }
+}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -246,6 +250,63 @@ foreach net [$block getNets] {
   if {$offgrid} { dict set dirty [$net getName] $net }
 }
 
+# Where only the changed nets are routed again, the nets of every cell
+# within VDEC_ECO_NEIGHBOURS um of a new or moved cell go too. The new
+# cells' pins were left under kept Metal2 wires of their neighbours, and the
+# router ended at the same 161 shorts however often the nets that its report
+# named were routed again (changed-nets ECO run record).
+proc eco_nets_near {boxes reach} {
+  set block [ord::get_db_block]
+  set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+  set grid [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $reach}]; set y0 [expr {$y0 - $reach}]
+    set x1 [expr {$x1 + $reach}]; set y1 [expr {$y1 + $reach}]
+    # a bin lower, for cells that start in the bin before the box
+    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend grid $i,$j [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set b [$inst getBBox]
+    set key [expr {[$b xMin] / $bin}],[expr {[$b yMin] / $bin}]
+    if {![dict exists $grid $key]} continue
+    foreach box [dict get $grid $key] {
+      lassign $box x0 y0 x1 y1
+      if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+  return $nets
+}
+set neighbours [expr {[env_var_exists_and_non_empty VDEC_ECO_NEIGHBOURS] ? $::env(VDEC_ECO_NEIGHBOURS) : 0}]
+set neighbour_reach [expr {round($neighbours * [$block getDbUnitsPerMicron])}]
+if {$reroute eq "changed" && $neighbours > 0} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set loc [$inst getLocation]
+    set now [list [[$inst getMaster] getName] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    set b [$inst getBBox]
+    lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set near [eco_nets_near $boxes $neighbour_reach]
+  utl::info FLW 836 "ECO: [dict size $near] nets of cells within $neighbours um of [llength $boxes] new or moved cells routed again"
+  set dirty [dict merge $dirty $near]
+}
+
 set removed 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} { incr removed }
@@ -357,7 +418,13 @@ proc eco_report_nets {report} {
   set names {}
   if {![file exists $report]} { return $names }
   set file [open $report]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
   foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      continue
+    }
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     # The report escapes brackets and slashes in names (wa_entry\[42\]),
     # and the database may hold either form
@@ -369,6 +436,12 @@ proc eco_report_nets {report} {
     }
   }
   close $file
+  # and the nets of the cells round each violation
+  if {$::neighbour_reach > 0 && [llength $boxes] > 0} {
+    foreach name [dict keys [eco_nets_near $boxes $::neighbour_reach]] {
+      if {$name ni $names} { lappend names $name }
+    }
+  }
   return $names
 }
 set rip_rounds [expr {[info exists ::env(VDEC_ECO_RIP_ROUNDS)] ? $::env(VDEC_ECO_RIP_ROUNDS) : 3}]

@@ -178,3 +178,8 @@ export SKIP_REPORT_METRICS = 1
 # routed databases had 3,299 pins over 0.8 ns at this level (run record of the
 # B limits' first look), more than 1,500 added cells could mend.
 export SLEW_MARGIN = 33
+# Capacitance is repaired toward 60% of each pin's limit. The macros' data
+# outputs allow 64 fF, and on the top of 132a6c0 seven of them (the codestream
+# FIFO's B_DOUT, three buffer macros' A_DOUT[0]) reached 68 to 105 fF once
+# routed, where placement had estimated them within the limit.
+export CAP_MARGIN = 40
