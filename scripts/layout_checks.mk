@@ -25,8 +25,11 @@ flat_timing = $(LAYOUT_PYTHON) $(LAYOUT_SCRIPTS)/flat_timing/run_timing.py --roo
   --top-netlist $(FLAT_TOP_NETLIST) --idwt-netlist $(FLAT_IDWT_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
   --idwt-views $(FLAT_IDWT_VIEWS) --scopes "$(FLAT_SCOPES)" --jobs $(FLAT_JOBS) --parasitics "$(FLAT_PARASITICS)"
 
+# The B stepping's run adds its own constraints (FLAT_EXTRA_SDC)
+FLAT_EXTRA_SDC ?=
 flat-timing:
-	$(flat_timing) --idwt-spef $(FLAT_IDWT_SPEF) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --work $(LAYOUT_WORK)/flat_timing
+	$(flat_timing) --idwt-spef $(FLAT_IDWT_SPEF) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --work $(LAYOUT_WORK)/flat_timing \
+	  $(foreach sdc,$(FLAT_EXTRA_SDC),--extra-sdc $(sdc))
 
 # Development run on the databases after the clock tree, with parasitics
 # estimated from placement. Each level is timed alone when the partition's

@@ -32,11 +32,18 @@ git rev-parse HEAD | sed 's/^/commit /' | tee -a "$summary"
 step idwt-flow make rtl-snapshot idwt-synth idwt-route idwt-final FLOW_CORES="$cores"
 step idwt-views make idwt-abstract FLOW_CORES="$cores"
 
-# The partition's sign-off run goes beside the top's flow, which only reads
-# the partition's views and GDS; its summary line is written when it ends.
-# The top's levels check reads the partition's report, so the top's run waits.
+# The partition's sign-off run and the B stepping's partition ECO go beside
+# the top's flow, which only reads the partition's A views and GDS; their
+# summary lines are written when they end. The top's levels check reads
+# the partition's report, so the top's run waits.
+b_cores=${B_FLOW_CORES:-4}
 step signoff-idwt signoff run signoff/vdec_idwt.toml --out "$out/idwt" -j "$idwt_jobs" &
 idwt_pid=$!
+(
+  step idwt-b make idwt-b FLOW_CORES="$b_cores"
+  step signoff-idwt-b signoff run signoff/vdec_idwt_b.toml --out "$out/idwt_b" -j "$idwt_jobs"
+) &
+idwt_b_pid=$!
 
 # Top, on the partition's final views
 step top-flow make top-synth top-route top-final FLOW_CORES="$cores"
@@ -44,6 +51,11 @@ wait "$idwt_pid"
 
 # Sign-off command at the top
 step signoff-top signoff run signoff/vdec_top.toml --out "$out/top" -j "$cores"
+
+# B stepping's top, on the B partition's views
+wait "$idwt_b_pid"
+step top-b make top-b FLOW_CORES="$cores"
+step signoff-top-b signoff run signoff/vdec_top_b.toml --out "$out/top_b" -j "$cores"
 
 # Own checks, each with its deliberately spoilt input
 step flat-timing make flat-timing
@@ -56,6 +68,23 @@ step hold-area make hold-area
 step hold-area-bad make hold-area-bad
 step outline make outline
 step outline-bad make outline-bad
+
+# The same own checks on the B stepping's layouts, and the ECO's cells
+B=build/flow
+b_work=LAYOUT_WORK=build/layout_checks_b
+step flat-timing-b make flat-timing $b_work FLAT_EXTRA_SDC=sdc/vdec_top_b.sdc \
+  FLAT_TOP_NETLIST=$B/vdec_top_b/results/6_final.v FLAT_IDWT_NETLIST=$B/vdec_idwt_b/results/6_final.v \
+  FLAT_TOP_SPEF=$B/vdec_top_b/results/6_final.spef FLAT_IDWT_SPEF=$B/vdec_idwt_b/results/6_final.spef \
+  FLAT_IDWT_VIEWS=$B/vdec_idwt_b/results
+step scan-shift-b make scan-shift SIM_WORK=build/sim_checks_b \
+  SCAN_TOP_ODB=$B/vdec_top_b/results/6_final.odb SCAN_IDWT_ODB=$B/vdec_idwt_b/results/6_final.odb
+step hold-area-b make hold-area $b_work \
+  HOLD_ODBS="$B/vdec_top_b/results/6_final.odb $B/vdec_idwt_b/results/6_final.odb"
+# The outline's flat utilization counts A's synthesis, which B keeps
+step outline-b make outline $b_work OUTLINE_ODB=$B/vdec_top_b/results/6_final.odb \
+  OUTLINE_REPORTS=$B/vdec_top/reports OUTLINE_IDWT_VIEWS=$B/vdec_idwt_b/results
+step eco-cells make eco-cells
+step eco-cells-bad make eco-cells-bad
 
 grep -q '^[^ ]* *FAIL ' "$summary" && failed=1
 [ "$failed" = 0 ] && echo "make signoff: every step passed" | tee -a "$summary" \
