@@ -747,3 +747,86 @@ Not checked in this review: placement, tree and route of the changed top
 placement of 95d82a5 diverged in them, GPL-0307), gate-level simulation,
 equivalence, scan shift, the full-height workload, and the clock power of
 the capture flops.
+
+Review of the register copies and the partition's reset pipeline
+-----------------------------------------------------------------
+
+Commit df7d4d0 keeps the vertical engine's row-store select
+``use_stored`` in one register per column and the buffer's BIST hold in
+one register per macro arbiter, each copy marked so that synthesis keeps
+it, and gives the partition one reset flop per engine
+(``vdec_idwt_rstpipe``), passed through in scan mode. The partition's
+worst setup path had run from the single ``use_stored`` through 3 ns of
+fanout buffers, the top's from the single hold register into all eight
+arbiters, and the partition's recovery miss was the port reset's 4.9 ns
+tree after its 2.5 ns budget. The change was worked through against the
+statement of work alone: an induction proof of old against new for
+``vdec_vlift`` and ``vdec_pbuf`` (9,333 and 13,078 points, every point
+proved), the top bench with a probe on the partition's ports while an
+engine is held (``core_reset``, ``bist`` and ``basic``: one to three such
+cycles, no event), the partition's own bench, the four-state reset run and
+a small synthesized model timed in OpenSTA. No functional fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - The bypass mux keeps an arc from the ``rst_n`` port into every
+       engine's reset tree, and the flow's constraints leave
+       ``scan_mode`` free, so the flow and the partition's views still
+       time the 2.5 ns port budget plus the whole tree. On the small model
+       the view's ``rst_n`` setup arc was 0.899 ns with ``scan_mode`` free
+       and 0.199 ns with it at 0.
+     - high
+     - The flow's constraints set ``scan_mode`` to 0, with the reason
+       (shift mode times that arc at 40 ns in sign-off). The partition of
+       df7d4d0 was built before that, so its views carry the longer arc,
+       which errs on the safe side at the top.
+     - On the next partition build, ``report_checks -from rst_n`` ends
+       only at the three pipeline flops, and the view's ``rst_n`` setup
+       arc falls to about clock-to-output plus recovery.
+   * - K2
+     - The partition's sign-off configuration still listed ``scan_mode``
+       as an unread input, with a reason that no longer holds, and the
+       specification still said every unit leaves reset with the core.
+     - moderate
+     - Both corrected; the specification states the one-cycle lag.
+     - The structure check on the next partition netlist.
+   * - K3
+     - The engines leave reset one cycle after the rest of the core, and
+       a one-cycle event offered to the partition in that cycle (for
+       example ``l1_done``) is lost; in a partition simulation with
+       ``l1_done`` in the first cycle after release the old RTL took it
+       and the new one did not. Today's top cannot offer one, since every
+       partition input comes from a top register still at its reset
+       value.
+     - minor
+     - The specification states the lag and the testbench asserts that
+       nothing is offered to the partition while an engine is held.
+     - The bench assertion and its failing run (testbench notes).
+   * - K4
+     - Pair p's half-B BIST mux took the hold copy beside arbiter p, so
+       the rule that no grant reaches the mux's select while BIST holds
+       rested on two separate flops staying equal.
+     - minor
+     - The pair takes ``hold[4+p]`` for half B (``bist_hold_b``).
+     - Bench assertions that the copies are equal and that no BIST access
+       meets a core grant of the same macro.
+   * - K5
+     - ``SLEW_MARGIN`` 33 repairs toward 0.804 ns, 4 ps above the B
+       limit, and the copies add places where a mutated reset value
+       changes no output, which count against the mutant score.
+     - note
+     - Left as they are: B's ECO repairs what is over 0.8 ns, and the
+       mutant score stays within its bar (bench run of df7d4d0).
+     - ``make signoff``'s B stepping; the mutants in CI.
+
+Not checked in this review: place and route of the change, sign-off,
+gate-level and scan-shift simulation, and the removal check at the three
+pipeline flops at the fast corner.

@@ -650,6 +650,18 @@ Each domain has an asynchronous active-low reset (``rst_n``,
 synchronizer in its own domain. In scan mode the synchronizers pass the
 port through.
 
+Inside the partition the core reset passes one more flop per engine
+(``vdec_idwt_rstpipe``: one for the horizontal engine, one for the vertical
+engine, one for the row store and the partition's own registers), so each
+engine's reset tree starts from a register beside it and has a whole
+period. The engines therefore leave reset one ``clk`` cycle after the rest
+of the core. Nothing reaches the partition in that cycle, because every
+input of the partition comes from a register of the top that is still at
+its reset value, and the testbench asserts that no event or handshake is
+offered to the partition while an engine is held. In scan mode the
+pipeline flops are passed through too, so the port reset reaches every
+flop at once.
+
 While its domain is in reset a port accepts nothing and drives no valid:
 ``cs_ready``, ``m_axis_tvalid``, ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low.
@@ -723,7 +735,8 @@ Units and internal interfaces
 -----------------------------
 
 Every unit is clocked by ``clk`` and reset by the synchronized core reset
-``rst_n`` unless stated, and every unit with a datapath takes ``abort``, a
+``rst_n`` unless stated (the partition's engines take it one cycle later,
+see Resets, clocks and modes), and every unit with a datapath takes ``abort``, a
 one-cycle pulse from the header parser that returns it to idle. Streams use
 valid/ready: a word moves in a cycle where both are high, and valid, once
 high, stays high with its data unchanged until it moves. Widths are in

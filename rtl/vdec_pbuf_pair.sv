@@ -9,7 +9,8 @@ module vdec_pbuf_pair #(
   input  logic                      bist_hit_a,
   input  logic                      bist_hit_b,
   input  logic                      bist_go,
-  input  logic                      bist_hold,
+  input  logic                      bist_hold_a,
+  input  logic                      bist_hold_b,
   input  logic                      bist_wen,
   input  logic                      bist_ren,
   input  logic [8:0]                bist_addr,
@@ -70,8 +71,8 @@ module vdec_pbuf_pair #(
   assign we_b = write_b != '0;
   // BIST takes a macro while the buffer holds the arbiters, which grant
   // nothing then, so no grant reaches the request mux's select
-  assign bist_a = bist_hit_a && bist_hold;
-  assign bist_b = bist_hit_b && bist_hold;
+  assign bist_a = bist_hit_a && bist_hold_a;
+  assign bist_b = bist_hit_b && bist_hold_b;
 
   // BIST bit mask, one register for both macros since BIST selects one
   logic [63:0] bist_bm_q;

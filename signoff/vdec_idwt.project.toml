@@ -114,8 +114,8 @@ reason = "the vertical step always writes whole 64-bit words, so its lane masks 
 
 [[allow]]
 what = "unread_input"
-names = ["pic_width[0]", "pic_width[1]", "pic_width[2]", "pic_width[3]", "pic_width[4]", "pic_width[5]", "scan_mode"]
-reason = "the transform counts the width in 64-sample blocks, and the partition has no reset synchronizer for scan_mode to bypass"
+names = ["pic_width[0]", "pic_width[1]", "pic_width[2]", "pic_width[3]", "pic_width[4]", "pic_width[5]"]
+reason = "the transform counts the width in 64-sample blocks"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
