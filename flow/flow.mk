@@ -312,14 +312,24 @@ paths-%:
 # B stepping: the hold and transition ECO (flow/scripts/eco.tcl with the B
 # constraints on top of A's) on A's final database of each level, in a work
 # folder of its own; A's folders are only read. Setup is repaired as well,
-# unchanged cells stay locked, and only the changed nets and those of the
-# cells within B_NEIGHBOURS um of a new or moved cell are routed again. The
-# tree gets no repeaters, since B keeps A's clock tree. The top's ECO runs
-# on the B partition's views. Redone when A's final database is newer than
-# the mark. Antennas wait for the loop after the detailed route: the
-# repair on the ECO's global route routes its nets again without leave for
-# congestion, and the router then refused every guide (DRT-0352 on the
-# partition of d65491e, after 30 diodes).
+# unchanged cells stay locked while the new ones are legalized, and the
+# tree gets no repeaters, since B keeps A's clock tree. The top's
+# ECO runs on the B partition's views. Redone when A's final database is
+# newer than the mark.
+#
+# The route is B_REROUTE's. With changed, unchanged cells stay locked and
+# only the changed nets, and those of the cells within B_NEIGHBOURS um of a
+# new or moved cell, are routed again; on the partition of d65491e (758 new
+# or resized cells) that route stood at 326 violations, mostly Metal2
+# shorts, after 13 passes of 3.5 minutes at 4 threads, as the route of the
+# changed nets alone had stood at 161 (changed-nets ECO run record). So B
+# routes every wire again along the incremental global route's guides, as
+# A's partition ECO does, until the changed-nets route ends clean.
+# Antennas wait for the loop after the detailed route: the repair on the
+# ECO's global route routes its nets again without leave for congestion,
+# and the router then refused every guide (DRT-0352 on the partition of
+# d65491e, after 30 diodes).
+B_REROUTE ?= guides
 B_NEIGHBOURS ?= 1
 # B repairs transition to its own 0.8 ns limit with a small margin for the
 # changed routes, not to A's flow target a third inside it
@@ -330,7 +340,7 @@ b_eco = A=$(FLOW_WORK)/$(1)/results; B=$(FLOW_WORK)/$(1)_b/results; \
 	  cp $$A/6_final.odb $$B/5_b_start.odb && cp $$A/6_final.sdc $$B/5_route.sdc && \
 	  cp $$A/clock_period.txt $$B/ || exit 1; \
 	  if [ -f $$A/scan_chains.txt ]; then cp $$A/scan_chains.txt $$B/; fi; \
-	  $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_IN=5_b_start.odb VDEC_ECO_REROUTE=changed SLEW_MARGIN=$(B_SLEW_MARGIN) \
+	  $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_IN=5_b_start.odb VDEC_ECO_REROUTE=$(B_REROUTE) VDEC_ECO_LOCK=1 SLEW_MARGIN=$(B_SLEW_MARGIN) \
 	    VDEC_ECO_NEIGHBOURS=$(B_NEIGHBOURS) VDEC_ECO_CLOCK_REPEATERS= VDEC_ECO_ANTENNAS=0 VDEC_SDC_EXTRA=$(FLOW_ROOT)/sdc/$(1)_b.sdc \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
 	  $(call orfs_at,$(1),$(1)_b) $(2) \

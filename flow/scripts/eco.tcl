@@ -193,13 +193,15 @@ eco_figures repaired
 # routed again, every other cell is locked so that its wires stay valid.
 # Where every wire is routed again (guides, all), the legalizer may move
 # neighbours too: locked, the top's new buffers were moved up to 600 um
-# (76,110 um for 1,283 cells) from crowded spots.
+# (76,110 um for 1,283 cells) from crowded spots. VDEC_ECO_LOCK = 1 locks
+# them in every mode, as the B stepping's moved-cell budget asks.
+set lock_unchanged [expr {[info exists ::env(VDEC_ECO_LOCK)] && $::env(VDEC_ECO_LOCK)}]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {$reroute in {changed kept}} { $inst setPlacementStatus LOCKED }
+    if {$reroute in {changed kept} || $lock_unchanged} { $inst setPlacementStatus LOCKED }
   } else {
     lappend changed $inst
   }
