@@ -10,11 +10,17 @@ LAYOUT_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist R
 .PHONY: flat-timing flat-timing-early flat-timing-bad flat-timing-bad-period flat-timing-bad-spef
 .PHONY: hold-area hold-area-bad outline outline-bad
 
-# Flat timing
-FLAT_TOP_NETLIST ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.v
-FLAT_IDWT_NETLIST ?= $(LAYOUT_FLOW)/vdec_idwt/results/6_final.v
-FLAT_TOP_SPEF ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.spef
-FLAT_IDWT_SPEF ?= $(LAYOUT_FLOW)/vdec_idwt/results/6_final.spef
+# Flat timing, on each level's netlist and nominal extraction as the
+# sign-off run exported them from its final database (make signoff's
+# folders under build/signoff), so that netlist and SPEF come from one
+# database. The flow's own 6_final.v and 6_final.spef did not: flat timing
+# on them read 4,640 SPEF warnings and 25 nets with loads missing (make
+# signoff run record).
+FLAT_SIGNOFF ?= $(ROOT)/build/signoff
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/top/layout/final.v
+FLAT_IDWT_NETLIST ?= $(FLAT_SIGNOFF)/idwt/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/top/parasitics/typ_1p20V_25C.spef
+FLAT_IDWT_SPEF ?= $(FLAT_SIGNOFF)/idwt/parasitics/typ_1p20V_25C.spef
 FLAT_IDWT_VIEWS ?= $(LAYOUT_FLOW)/vdec_idwt/results
 FLAT_SCOPES ?= flat
 FLAT_MODES ?= func shift

@@ -73,8 +73,8 @@ step outline-bad make outline-bad
 B=build/flow
 b_work=LAYOUT_WORK=build/layout_checks_b
 step flat-timing-b make flat-timing $b_work FLAT_EXTRA_SDC=sdc/vdec_top_b.sdc \
-  FLAT_TOP_NETLIST=$B/vdec_top_b/results/6_final.v FLAT_IDWT_NETLIST=$B/vdec_idwt_b/results/6_final.v \
-  FLAT_TOP_SPEF=$B/vdec_top_b/results/6_final.spef FLAT_IDWT_SPEF=$B/vdec_idwt_b/results/6_final.spef \
+  FLAT_TOP_NETLIST=$out/top_b/layout/final.v FLAT_IDWT_NETLIST=$out/idwt_b/layout/final.v \
+  FLAT_TOP_SPEF=$out/top_b/parasitics/typ_1p20V_25C.spef FLAT_IDWT_SPEF=$out/idwt_b/parasitics/typ_1p20V_25C.spef \
   FLAT_IDWT_VIEWS=$B/vdec_idwt_b/results
 step scan-shift-b make scan-shift SIM_WORK=build/sim_checks_b \
   SCAN_TOP_ODB=$B/vdec_top_b/results/6_final.odb SCAN_IDWT_ODB=$B/vdec_idwt_b/results/6_final.odb
