@@ -561,3 +561,21 @@ diagnosis and the fix.
      - -
      - -
      - ``2026-12-22_top_channel_nets``
+   * - idwt, register copies and reset pipeline, slew toward 0.8 ns, clean clone (df7d4d0, in make signoff of f2ad133)
+     - sign-off whole run after the ECO's route of every wire (partition of record)
+     - -0.974
+     - -4.54
+     - -0.011
+     - 0
+     - 0 (0 antenna nets)
+     - 760,036
+     - ``2026-12-23_idwt_reset_pipeline``
+   * - idwt B ECO on the d65491e partition, changed nets and neighbours at 1 um (7846bd8's predecessor)
+     - ECO route stopped after 13 passes
+     - +0.005 (repaired)
+     - 0.00
+     - +0.030 (repaired)
+     - -
+     - 326
+     - -
+     - ``2026-12-23_changed_nets_eco``
