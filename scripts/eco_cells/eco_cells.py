@@ -67,6 +67,13 @@ def main():
             total_added += len(added)
             print(f"{a_level}: {len(a_cells)} cells in A, {len(added)} added, {len(removed)} removed, "
                   f"{len(resized)} resized, {len(moved)} moved ({moved_percent:.2f}% of A's cells)")
+            # Where the added cells went, by the unit that holds them
+            units = {}
+            for name in added:
+                unit = name.split("/")[0] if "/" in name else "(level)"
+                units[unit] = units.get(unit, 0) + 1
+            for unit, count in sorted(units.items(), key=lambda item: -item[1]):
+                print(f"  {a_level} added in {unit}: {count}")
             if moved_percent > args.max_moved_percent:
                 print(f"FAIL {a_level}: {moved_percent:.2f}% of cells moved, over {args.max_moved_percent}%")
                 failed = True
