@@ -2,6 +2,7 @@
 """Cells that the B stepping's ECO added and moved, per level and over both levels."""
 import argparse
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -18,6 +19,7 @@ def list_cells(odb, work):
         sys.stdout.write(run.stdout[-2000:] + run.stderr[-2000:])
         raise RuntimeError(f"could not list the cells of {odb}")
     cells = {}
+    units = {}
     level = None
     with open(out) as file:
         for line in file:
@@ -25,12 +27,13 @@ def list_cells(odb, work):
             if fields[0] == "level":
                 level = fields[1]
                 continue
-            if len(fields) != 5:
+            if len(fields) != 6:
                 raise RuntimeError(f"unparsed line in {out}: {line.strip()}")
-            cells[fields[0]] = tuple(fields[1:])
+            cells[fields[0]] = tuple(fields[1:5])
+            units[fields[0]] = fields[5]
     if level is None or not cells:
         raise RuntimeError(f"no cells listed for {odb}")
-    return level, cells
+    return level, cells, units
 
 
 def main():
@@ -49,8 +52,8 @@ def main():
                     print(f"FAIL missing database {odb}")
                     return 1
             try:
-                a_level, a_cells = list_cells(a_odb, work)
-                b_level, b_cells = list_cells(b_odb, work)
+                a_level, a_cells, _ = list_cells(a_odb, work)
+                b_level, b_cells, b_units = list_cells(b_odb, work)
             except RuntimeError as error:
                 print(f"FAIL {error}")
                 return 1
@@ -67,10 +70,12 @@ def main():
             total_added += len(added)
             print(f"{a_level}: {len(a_cells)} cells in A, {len(added)} added, {len(removed)} removed, "
                   f"{len(resized)} resized, {len(moved)} moved ({moved_percent:.2f}% of A's cells)")
-            # Where the added cells went, by the unit that holds them
+            # Where the added cells went, by the unit whose cells they drive
             units = {}
             for name in added:
-                unit = name.split("/")[0] if "/" in name else "(level)"
+                # a hierarchy divider, not an escaped slash inside a name
+                match = re.match(r"((?:[^/\\]|\\.)+)/", name)
+                unit = match.group(1) if match else b_units[name]
                 units[unit] = units.get(unit, 0) + 1
             for unit, count in sorted(units.items(), key=lambda item: -item[1]):
                 print(f"  {a_level} added in {unit}: {count}")
