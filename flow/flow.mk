@@ -253,9 +253,12 @@ TOP_CONTINUE_ROUNDS ?= 20 30 60
 # Then the partition's repair-and-route loop for antennas
 # (flow/scripts/eco_antennas.tcl) on the router's database before the
 # fillers, which writes 5_route.odb with the fillers put back. The top's
-# route now ends clean in nine passes, so each round's route has only the
-# repaired nets to take; the top of 132a6c0 had 514 antenna nets without it
-# (top channel nets run record).
+# route now ends clean, so each round's route has only the repaired nets
+# to take; the top of 132a6c0 had 514 antenna nets without it (top channel
+# nets run record). On the top of f2ad133 the loop's first repair stopped
+# the tool (signal 11 in RepairAntennas::setDiodeLoc, 129 nets), and the
+# flow then goes on with the router's database, whose antenna nets the
+# sign-off check lists (make signoff of both steppings run record).
 TOP_ANTENNA_ROUNDS ?= 3
 top-route-continue: top-route
 	R=$(FLOW_WORK)/vdec_top/results; \
@@ -271,7 +274,8 @@ top-route-continue: top-route
 	  done; \
 	  $(call orfs,vdec_top) do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
 	  $(call orfs,vdec_top) VDEC_ECO_ANTENNA_IN=5_2_route.odb VDEC_ECO_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) \
-	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_antennas || exit 1; \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_antennas \
+	    || echo "top-route-continue: the antenna loop stopped (logs/5_5_antennas.log), so 5_route.odb stays the router's with the fillers"; \
 	  touch $$R/route_continue.done; \
 	fi
 
