@@ -246,9 +246,9 @@ top-route:
 # fillers go in again. The rounds are those the database of record took
 # (top screened route run record): the router's passes depend on where a
 # round starts, so one round of 110 would not give the same wires. Redone
-# when the router's database is newer than the mark; a round whose own mark
-# is newer than the database it left is not run again, so that a call cut
-# off between rounds goes on from the last round that ended.
+# when the router's database is newer than the mark; the rounds up to the
+# last one whose mark is newer than the database are not run again, so that
+# a call cut off between rounds goes on after the last round that ended.
 TOP_CONTINUE_ROUNDS ?= 20 30 60
 # Then the partition's repair-and-route loop for antennas
 # (flow/scripts/eco_antennas.tcl) on the router's database before the
@@ -263,10 +263,15 @@ TOP_ANTENNA_ROUNDS ?= 3
 top-route-continue: top-route
 	R=$(FLOW_WORK)/vdec_top/results; \
 	if [ ! -f $$R/route_continue.done ] || [ $$R/5_2_route.odb -nt $$R/route_continue.done ]; then \
-	  rm -f $$R/route_continue.done; round=0; \
+	  rm -f $$R/route_continue.done; round=0; last=0; \
+	  for passes in $(TOP_CONTINUE_ROUNDS); do \
+	    last=$$((last + 1)); mark=$$R/route_continue_$$last.done; \
+	    if [ -f $$mark ] && [ ! $$R/5_2_route.odb -nt $$mark ]; then round=$$last; fi; \
+	  done; \
+	  done_rounds=$$round; round=0; \
 	  for passes in $(TOP_CONTINUE_ROUNDS); do \
 	    round=$$((round + 1)); mark=$$R/route_continue_$$round.done; \
-	    if [ -f $$mark ] && [ ! $$R/5_2_route.odb -nt $$mark ]; then continue; fi; \
+	    if [ $$round -le $$done_rounds ]; then continue; fi; \
 	    $(call orfs,vdec_top) VDEC_ROUTE_CONTINUE_ITERATIONS=$$passes \
 	      run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue_$$passes || exit 1; \
 	    mv $$R/5_2_route_continued.odb $$R/5_2_route.odb; \
