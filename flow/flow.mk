@@ -353,7 +353,8 @@ b_eco = A=$(FLOW_WORK)/$(1)/results; B=$(FLOW_WORK)/$(1)_b/results; \
 	    VDEC_ECO_NEIGHBOURS=$(B_NEIGHBOURS) VDEC_ECO_CLOCK_REPEATERS= VDEC_ECO_ANTENNAS=0 VDEC_SDC_EXTRA=$(FLOW_ROOT)/sdc/$(1)_b.sdc \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
 	  $(call orfs_at,$(1),$(1)_b) $(2) \
-	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas || exit 1; \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas \
+	    || { echo "b_eco: the antenna loop stopped (logs/5_5_eco_antennas.log)"; exit 1; }; \
 	  $(call orfs_at,$(1),$(1)_b) $(2) do-finish do-gds || exit 1; \
 	  touch $$B/eco.done; \
 	fi

@@ -183,3 +183,10 @@ export SLEW_MARGIN = 33
 # FIFO's B_DOUT, three buffer macros' A_DOUT[0]) reached 68 to 105 fF once
 # routed, where placement had estimated them within the limit.
 export CAP_MARGIN = 40
+
+# The antenna loop's repair stopped the tool on the top of f2ad133 (signal
+# 11 in RepairAntennas::setDiodeLoc, twice, with 129 nets to repair), so at
+# the top the B stepping's loop only checks and puts the fillers back. A's
+# loop after the continued route names its own rounds and goes on without
+# it when it stops.
+export VDEC_ECO_ANTENNA_ROUNDS = 0
