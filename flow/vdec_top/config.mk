@@ -166,6 +166,10 @@ export HOLD_SLACK_MARGIN = 0.03
 # (probe on the tree of the fenced floorplan, top placement timing run
 # record), so they are taken back before the sizing pass.
 export VDEC_SETUP_PASSES = buffering unchain sizing
+# The ECO takes no buffers back: on the routed top of f2ad133 the unchain
+# pass removed 60 rebuffer cells, and the incremental global route then
+# found no segment at a merged net's pin (GRT-0703) and stopped the B ECO
+export VDEC_ECO_SETUP_PASSES = sizing buffering sizing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Reports. The stock metrics took 2.5 minutes a stage, mostly in power
