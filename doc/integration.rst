@@ -10,8 +10,8 @@ edge. The block runs on one supply pair, two clocks from one source and
 two resets, and uses every routing layer up to TopMetal1. TopMetal2
 belongs to the chip.
 
-The block is not signed off yet. What is still open is listed at the end
-of this page.
+Neither stepping of the block is signed off yet. What is still open is
+listed at the end of this page.
 
 
 Views
@@ -150,22 +150,19 @@ The port budgets below count from the edge as it reaches the register
 nearest the mean of that tree, not from the pin. A chip that balances its
 own flops against the block's registers therefore treats the ``clk`` pin
 as a sink that needs the edge one insertion delay early. At the tree stage
-of the top of commit 132a6c0 that mean was 3.571 ns from the pin at the
-slow corner, with the partition's registers about 0.08 ns later (run
-record *Top with the channel nets cut*, Stages and The partition's
-registers). That figure is an estimate made on the partition's tree-stage
-views. The delivered figure comes with the views, whose clock-to-output
+of the top of ``make signoff``'s run of f2ad133 that mean was 3.56 ns from
+the pin at the slow corner, and the partition's port registers sit at a
+mean of 3.00 ns inside the partition, behind its own clock pin (run record
+*make signoff of both steppings*). Those are estimates from the tree stage
+and the partition's sign-off run. The delivered figure comes with the views, whose clock-to-output
 arcs and input constraints include the insertion delay at each corner.
 
 The views assume a clock uncertainty between the chip and the block of
 0.25 ns for setup and, for hold, the stepping's figure in the table of
 Steppings A and B. The spread of the block's own port registers around
-the mean is judged by sign-off's port skew check. On the top of record it
-passes in the functional mode and reads 1.234 ns (limit 1.2 ns) on 48
-registers in shift mode (run record *make signoff from a clean checkout*,
-Third call: to the end). The top of commit 132a6c0 meets it in both modes
-(run record *Top with the channel nets cut*, Timing and antennas at
-sign-off).
+the mean is judged by sign-off's port skew check. The top of
+``make signoff``'s run of f2ad133 meets it in both modes (run record
+*make signoff of both steppings*).
 
 
 Port budgets
@@ -294,14 +291,14 @@ else in this page holds for both.
 Open misses
 -----------
 
-No layout of the block is signed off. The README (Status) holds the
-figures and causes of every miss below.
+Neither stepping of the block is signed off. The README (Status and
+Closed and open) holds the figures and causes of every miss below.
 
-* Setup and hold slack at both levels.
-* Transition at both levels and capacitance at the top level.
-* Clock slew and port skew at both levels.
-* Antenna ratio at the top level.
-* Flat timing across both levels.
+* Setup slack at both levels of A, and at both levels of B after its ECO.
+* Hold at the top of A (fast corner and shift mode).
+* Transition at both levels of A against 1.2 ns and of B against 0.8 ns.
+* Clock slew and port skew inside the partition (its gated FIFO entries),
+  and clock slew on two pins of the top.
+* Antenna ratio at the top (129 nets in A) and on one net of B's
+  partition.
 * The top's levels check, which waits on the partition's own sign-off.
-* No layout on the committed RTL is adopted as the layout of record.
-* The B stepping's ECO has not been made.

@@ -1,0 +1,134 @@
+make signoff of both steppings
+==============================
+
+``make signoff`` now builds the A stepping at both levels, then the B
+stepping's ECO on A's final databases, and runs the sign-off command on
+all four configurations and the own checks on both steppings. It ran in a
+clean clone whose partition stages were built from df7d4d0 on
+(partition reset pipeline run record) and whose top and B stages ran at
+f2ad133, 8 threads for the flows (3 for the B partition beside the top),
+from one work folder.
+
+How the run went
+----------------
+
+The first call (f2ad133) found the partition's stages done, ran its
+sign-off beside the top's flow and the B partition's ECO, and routed the
+top: global route with no overflow, 276 diodes from the global route's
+antenna repair (one that could not be legalized removed), then 10 passes
+(46,897 to 43 violations, 38 min) and one round of 20 (0 after nine). The
+antenna loop after the route then stopped the tool::
+
+    [INFO ANT-0002] Found 129 net violations.
+    [INFO FLW-0790] ECO antenna round 1
+    Signal 11 received
+     2# odb::dbInst::getBBox() in /usr/local/bin/openroad.bin
+     3# grt::RepairAntennas::setDiodeLoc(odb::dbInst*, odb::dbITerm*, int, bool, ...
+
+It stopped the same way when called again, so the top now goes on with the
+router's database when the loop stops (91d12f3), and B's loop at the top
+only checks (020ed4c). The B top's first ECO then stopped in its setup
+passes, where the unchain pass removed 60 rebuffer cells and the
+incremental global route found no segment at a merged net's pin
+(GRT-0703); the top's ECO now takes no buffers back (6a580e3). The steps
+after the stop were run again in the same work folder with the same
+commands as ``scripts/signoff_all.sh`` (a driver script, not committed),
+and the route rounds' resume, which had run two finished rounds again,
+was fixed on the way (af47b8b).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup
+     - hold
+     - slew pins
+     - antennas
+   * - vdec_idwt (A)
+     - OPEN (record renewed)
+     - -0.974 ns, 11 endpoints
+     - -0.011 ns, 4
+     - 32 over 1.2 ns
+     - 0 nets
+   * - vdec_idwt_b
+     - FAIL in the run (no pending rows or record row yet)
+     - -0.161 ns, 3
+     - met at 60 ps
+     - 73 over 0.8 ns
+     - 1 net
+   * - vdec_top (A)
+     - DRC still running when written
+     - -0.443 ns, 20
+     - -0.031 ns fast, -0.055 ns shift
+     - 61 over 1.2 ns
+     - 129 nets
+   * - vdec_top_b
+     - ECO still routing when written
+     - -0.476 ns before its route
+     - met before its route
+     - 421 over 0.8 ns before its route
+     - -
+
+Partition, A and B
+~~~~~~~~~~~~~~~~~~
+
+A is the partition of the reset pipeline run record: setup -0.974 ns on
+11 BIST mask inputs after the ECO's route of every wire, hold -0.011 ns,
+32 pins over 1.2 ns, port skew 0.575 ns and 1,120 ps of clock slew at the
+write FIFOs' gated entries; DRC, LVS, antennas and routing pass. Its
+record row was renewed with ``--record`` (``SIGNOFF OPEN``).
+
+B's ECO on it, with the B constraints::
+
+    eco before:   setup -0.889 ns (TNS -4.05), hold -0.031 ns, slew violations 192
+    eco sized:    setup -0.050 ns (TNS -0.08), hold -0.031 ns, slew violations 63
+    eco repaired: setup 0.012 ns (TNS 0.00), hold 0.030 ns, slew violations 61
+    eco edits: 313 cells new or resized, 0 removed, wires of 38988 nets destroyed
+    eco after:    setup -0.162 ns (TNS -0.31), hold 0.011 ns, slew violations 74
+
+Its route of every wire along the guides, with unchanged cells locked,
+ended clean in eight passes (31,273 to 0), and the antenna loop ran its
+five rounds with one net left. Sign-off counts 258 cells added, 55
+resized and 40 moved (0.14% of the synthesized cells) and 23,445 nets
+rerouted; the frozen check passes (ports, pins, pin order, outline, clock
+tree, logic), and hold is met at 60 ps. Setup misses by 0.161 ns on 3
+endpoints, 73 pins stay over 0.8 ns (the worst a row-store wrapper's
+input at 1.851 ns, none of which the repair could mend on the
+extraction), the A tree's clock misses stand, and one net breaks the
+antenna ratio at a new hold buffer.
+
+Top, A and B
+~~~~~~~~~~~~
+
+A's top routed clean and finished without a post-route repair. It reads
+setup -0.443 ns on 20 endpoints (a read queue's ``head_key`` into a
+bank's ``wdata_q``), where the earlier top of record read -1.401 ns on
+385, and 61 pins over 1.2 ns where it had 1,520; the capacitance limit is
+met, with ``CAP_MARGIN`` 40 putting buffers at the macros' data outputs.
+Hold misses by 0.031 ns at the fast corner (a pair's ``bist_bm_q`` into
+its macro) and by 0.055 ns in shift mode (``cs_data`` into the codestream
+input flops, whose minimum input delay is 0 in shift mode). Clock slew is
+over on 2 pins (237 ps), port skew is met in both modes, LVS and routing
+pass, and 129 nets break the antenna ratio.
+
+B's ECO on it, with the B constraints::
+
+    eco before:   setup -0.443 ns (TNS -3.13), hold -0.094 ns, slew violations 1341
+    eco sized:    setup -0.495 ns (TNS -3.24), hold -0.094 ns, slew violations 421
+    eco repaired: setup -0.476 ns (TNS -4.80), hold 0.031 ns, slew violations 421
+    eco edits: 854 cells new or resized, 0 removed, wires of 80113 nets destroyed
+
+The top had 1,341 pins over 0.8 ns, against 3,299 on the earlier top and
+1,500 added cells to mend them with, because the flow's transition target
+applies to the repairs before the route and the top has none after it.
+
+What was not run
+----------------
+
+When this was written, the kit's DRC of A's top and the route of B's top
+had not ended, and the own checks (flat timing, scan shift, hold-buffer
+area, outline, the ECO's cell count) had not run on these layouts.
