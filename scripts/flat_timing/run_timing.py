@@ -82,8 +82,10 @@ def compare_ports(top_netlist, idwt_netlist):
 def sign_off_clocks(root, name):
     config = tomllib.loads((root / name).read_text())
     clocks = config.get("timing", {}).get("clock", [])
-    if "include" in config:
-        clocks += sign_off_clocks(root, config["include"])
+    # A configuration includes one file or a list of them
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        clocks += sign_off_clocks(root, name)
     return clocks
 
 
