@@ -13,6 +13,21 @@ vdec_idwt,setup_slack_ns,-0.973604
 vdec_idwt,synth_cells,28565
 vdec_idwt,timed_endpoints,41304
 vdec_idwt,wire_length_um,3.03379e+06
+vdec_idwt_b,bench_cycles,100297
+vdec_idwt_b,bench_out_samples_per_kcycle,2583
+vdec_idwt_b,cell_area_um2,764465
+vdec_idwt_b,cells_moved_percent,0.140032
+vdec_idwt_b,core_area_um2,1.70118e+06
+vdec_idwt_b,die_area_um2,1.76203e+06
+vdec_idwt_b,excepted_endpoints,0
+vdec_idwt_b,exceptions,4
+vdec_idwt_b,hold_slack_ns,0.01234
+vdec_idwt_b,period_ns,8.333
+vdec_idwt_b,power_mw,42.0139
+vdec_idwt_b,setup_slack_ns,-0.160728
+vdec_idwt_b,synth_cells,28565
+vdec_idwt_b,timed_endpoints,41304
+vdec_idwt_b,wire_length_um,3.04016e+06
 vdec_top,bench_cycles,101081
 vdec_top,bench_out_samples_per_kcycle,2562
 vdec_top,cell_area_um2,1.36495e+06
