@@ -338,4 +338,36 @@ module vdec_idwt (
     .sat             (vertical_sat)
   );
 
+  // Reset lag check. The top must offer nothing in the cycle after the core
+  // reset is released, while the pipeline flops above still hold an engine.
+  // The buffer's queues leave reset with ready high, so a ready counts only
+  // together with its request. The check waits for a clock edge that sees
+  // the reset, because a gate-level run starts its flops at random values.
+`ifndef SYNTHESIS
+  logic [5:0] lag_control;
+  logic [3:0] lag_hl_reads;
+  logic [1:0] lag_hl_writes;
+  logic [5:0] lag_vl_reads;
+  logic [1:0] lag_vl_writes;
+  logic       lag_armed = 1'b0;
+
+  assign lag_control = {abort, pq_valid, l1_done, row_done, rq_valid && rq_ready, bist_en};
+  assign lag_hl_reads = {hl_lo_req && hl_lo_ready, hl_lo_rvalid, hl_hi_req && hl_hi_ready, hl_hi_rvalid};
+  assign lag_hl_writes = {hl_wa_req && hl_wa_ready, hl_wb_req && hl_wb_ready};
+  assign lag_vl_reads = {vl_lo_req && vl_lo_ready, vl_lo_rvalid, vl_hi_req && vl_hi_ready, vl_hi_rvalid,
+                         vl_xp_req && vl_xp_ready, vl_xp_rvalid};
+  assign lag_vl_writes = {vl_wl_req && vl_wl_ready, vl_wh_req && vl_wh_ready};
+
+  always @(posedge clk)
+    if (!rst_n)
+      lag_armed <= 1'b1;
+
+  assert property (@(posedge clk)
+                   !(lag_armed && rst_n && !(rst_core_n && rst_hlift_n && rst_vlift_n)
+                     && {lag_control, lag_hl_reads, lag_hl_writes, lag_vl_reads, lag_vl_writes} != '0))
+    else $error("vdec_idwt: input event while an engine is held in reset (rst_core_n, rst_hlift_n, rst_vlift_n %b): abort, pq_valid, l1_done, row_done, rq_valid&rq_ready, bist_en %b; hl_lo req&ready, rvalid, hl_hi req&ready, rvalid %b; hl_wa, hl_wb req&ready %b; vl_lo, vl_hi, vl_xp req&ready, rvalid %b; vl_wl, vl_wh req&ready %b",
+                $sampled({rst_core_n, rst_hlift_n, rst_vlift_n}), $sampled(lag_control), $sampled(lag_hl_reads),
+                $sampled(lag_hl_writes), $sampled(lag_vl_reads), $sampled(lag_vl_writes));
+`endif
+
 endmodule

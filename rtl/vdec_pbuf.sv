@@ -356,6 +356,18 @@ module vdec_pbuf (
     end
   end
 
+  // Hold copies check, from the first clock edge that sees the reset
+`ifndef SYNTHESIS
+  logic hold_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      hold_armed <= 1'b1;
+
+  assert property (@(posedge clk) !hold_armed || hold == 8'h00 || hold == 8'hff)
+    else $error("vdec_pbuf: bank hold copies differ (hold %b)", $sampled(hold));
+`endif
+
   // BIST guard. An access in the cycle of a change of bist_en or bist_sel, or
   // in the cycle after, is dropped, so MEN stays low for at least one cycle
   // on either side of a change of source at every macro.

@@ -114,4 +114,19 @@ module vdec_pbuf_pair #(
     .rdata   (rdata_b)
   );
 
+  // BIST and grant check, from the first clock edge that sees the reset
+`ifndef SYNTHESIS
+  logic bist_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      bist_armed <= 1'b1;
+
+  assert property (@(posedge clk) !(bist_armed && bist_a && grant_a != '0))
+    else $error("vdec_pbuf_pair: BIST access on the half-A macro with core grant %b", $sampled(grant_a));
+
+  assert property (@(posedge clk) !(bist_armed && bist_b && grant_b != '0))
+    else $error("vdec_pbuf_pair: BIST access on the half-B macro with core grant %b", $sampled(grant_b));
+`endif
+
 endmodule

@@ -515,6 +515,18 @@ module vdec_vlift (
     end
   end
 
+  // Select copies check, from the first clock edge that sees the reset
+`ifndef SYNTHESIS
+  logic select_armed = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      select_armed <= 1'b1;
+
+  assert property (@(posedge clk) !select_armed || use_stored == 4'h0 || use_stored == 4'hf)
+    else $error("vdec_vlift: row-store select copies differ (use_stored %b)", $sampled(use_stored));
+`endif
+
   assign stored = rs_rd_data;
   for (genvar q = 0; q < 4; q++) begin : g_high_before
     assign high_before[q] = use_stored[q] ? stored[q] : high[q];
