@@ -786,8 +786,8 @@ a small synthesized model timed in OpenSTA. No functional fault was found.
      - high
      - The flow's constraints set ``scan_mode`` to 0, with the reason
        (shift mode times that arc at 40 ns in sign-off). The partition of
-       df7d4d0 was built before that, so its views carry the longer arc,
-       which errs on the safe side at the top.
+       record (built from df7d4d0) predates that, so its views carry the
+       longer arc, which errs on the safe side at the top.
      - On the next partition build, ``report_checks -from rst_n`` ends
        only at the three pipeline flops, and the view's ``rst_n`` setup
        arc falls to about clock-to-output plus recovery.
@@ -809,15 +809,19 @@ a small synthesized model timed in OpenSTA. No functional fault was found.
      - minor
      - The specification states the lag and the testbench asserts that
        nothing is offered to the partition while an engine is held.
-     - The bench assertion and its failing run (testbench notes).
+     - The assertion in ``vdec_idwt`` that every simulation checks, and
+       its failing run with ``l1_done`` forced in that cycle (testbench
+       notes).
    * - K4
      - Pair p's half-B BIST mux took the hold copy beside arbiter p, so
        the rule that no grant reaches the mux's select while BIST holds
        rested on two separate flops staying equal.
      - minor
      - The pair takes ``hold[4+p]`` for half B (``bist_hold_b``).
-     - Bench assertions that the copies are equal and that no BIST access
-       meets a core grant of the same macro.
+     - Assertions in ``vdec_pbuf``, ``vdec_pbuf_pair`` and ``vdec_vlift``
+       that the copies are equal and that no BIST access meets a core
+       grant of the same macro, each seen to fail on a forced signal
+       (testbench notes).
    * - K5
      - ``SLEW_MARGIN`` 33 repairs toward 0.804 ns, 4 ps above the B
        limit, and the copies add places where a mutated reset value

@@ -657,8 +657,9 @@ engine's reset tree starts from a register beside it and has a whole
 period. The engines therefore leave reset one ``clk`` cycle after the rest
 of the core. Nothing reaches the partition in that cycle, because every
 input of the partition comes from a register of the top that is still at
-its reset value, and the testbench asserts that no event or handshake is
-offered to the partition while an engine is held. In scan mode the
+its reset value, and an assertion in the partition's RTL, which every
+simulation checks, fails when an event or handshake is offered to the
+partition while an engine is held. In scan mode the
 pipeline flops are passed through too, so the port reset reaches every
 flop at once.
 

@@ -1,4 +1,4 @@
-# vdec_idwt flow constraints: functional budgets, scan_en and scan_mode left free
+# vdec_idwt flow constraints: functional budgets, scan_en left free
 source /opt/signoff/sdc.tcl
 
 # Core clock
@@ -39,7 +39,11 @@ set_input_delay {*}$outside -min 0.0 $row_in
 set_output_delay {*}$outside -max 3.3 $row_out
 set_output_delay {*}$outside -min 0.0 $row_out
 
-# Core reset, from the top's synchronizer flop
+# Core reset, from the top's synchronizer flop. scan_mode is held at 0 so
+# that the port reaches only the three reset pipeline flops; its bypass arc
+# into the engines' trees belongs to shift mode, which sign-off times at
+# 40 ns.
+set_case_analysis 0 [get_ports scan_mode]
 set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
