@@ -122,10 +122,10 @@ chip's own choice. The block's static IR-drop limit is 3% per rail, 2% in
 the top level and 1% inside the partition, counted from the TopMetal1
 stripes down, so the drop in the chip's grid above them is not part of it.
 
-From the workload's activity the sign-off power check gives 190.2 mW for
-the top level, where the partition is counted through its Liberty view
-only, and 40.85 mW for the partition in its own run (README, Targets and
-results).
+From the workload's activity the sign-off power check gives 172.04 mW for
+the top level of A, where the partition is counted through its Liberty
+view only, and 41.97 mW for the partition in its own run (``make
+signoff``'s run of f2ad133; README, Targets and results).
 
 
 Clocks
