@@ -61,7 +61,8 @@ Results
      - 73 over 0.8 ns
      - 1 net
    * - vdec_top (A)
-     - DRC still running when written
+     - FAIL on the record row alone (renewed since); open slack, clocks,
+       electrical, antenna, levels; DRC and LVS pass
      - -0.443 ns, 20
      - -0.031 ns fast, -0.055 ns shift
      - 61 over 1.2 ns
@@ -112,8 +113,29 @@ met, with ``CAP_MARGIN`` 40 putting buffers at the macros' data outputs.
 Hold misses by 0.031 ns at the fast corner (a pair's ``bist_bm_q`` into
 its macro) and by 0.055 ns in shift mode (``cs_data`` into the codestream
 input flops, whose minimum input delay is 0 in shift mode). Clock slew is
-over on 2 pins (237 ps), port skew is met in both modes, LVS and routing
-pass, and 129 nets break the antenna ratio.
+over on 2 pins (237 ps), port skew is met in both modes, the kit's DRC
+(55 minutes at 6 jobs, density not checked), LVS and routing pass, and
+129 nets break the antenna ratio. Power is 172.04 mW with the partition
+counted through its view, and hold repair is 1.84% of the top's cell area
+(2.76% in the partition). The outline check reads 53.6% flat utilization
+at an aspect of 1.500.
+
+Flat timing over both levels now reads each level's netlist and nominal
+SPEF as sign-off exported them from one final database, and finds no bare
+net and no SPEF warning (the flow's own files had given 4,640 warnings)::
+
+    scope mode corner    setup ns       TNS  fail   hold ns       TNS  fail   bare uncon
+    flat func slow         -0.539    -4.278    24    -0.005    -0.009     3      0     0
+    flat func fast          1.894     0.000     0    -0.031    -0.347    30      0     0
+    flat shift slow        16.362     0.000     0    -0.031    -0.061     5      0     0
+    flat shift fast        18.383     0.000     0    -0.054    -1.090    55      0     0
+
+The flat setup miss lies inside the partition
+(``u_idwt/u_vlift/stage3_even[17]`` to ``stage4_odd[26]``), which the
+partition's own run does not show; it is not yet traced. Its first call
+had stopped on the configurations' list of includes, fixed in c1867de and
+run again. Scan shift, four-state reset, hold area and outline pass with
+their spoilt inputs failing.
 
 B's ECO on it, with the B constraints::
 

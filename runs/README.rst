@@ -570,7 +570,7 @@ diagnosis and the fix.
      - 0 (0 antenna nets)
      - 760,036
      - ``2026-12-23_idwt_reset_pipeline``
-   * - idwt B ECO on the d65491e partition, changed nets and neighbours at 1 um (7846bd8's predecessor)
+   * - idwt B ECO on the d65491e partition, changed nets and neighbours at 1 um (flow of 59b7562 with the neighbour option)
      - ECO route stopped after 13 passes
      - +0.005 (repaired)
      - 0.00
@@ -579,3 +579,21 @@ diagnosis and the fix.
      - 326
      - -
      - ``2026-12-23_changed_nets_eco``
+   * - top, make signoff of f2ad133 on the partition of record's views, no post-route repair
+     - sign-off whole run (DRC and LVS pass)
+     - -0.443
+     - -3.13
+     - -0.055
+     - 0
+     - 0 (129 antenna nets)
+     - 1,216,600
+     - ``2026-12-23_make_signoff_ab``
+   * - idwt B ECO on the partition of record (every wire along the guides, cells locked)
+     - sign-off whole run
+     - -0.161
+     - -0.29
+     - +0.012 (60 ps)
+     - 0
+     - 0 (1 antenna net)
+     - 764,460
+     - ``2026-12-23_make_signoff_ab``
