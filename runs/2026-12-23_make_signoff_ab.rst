@@ -92,7 +92,7 @@ B's ECO on it, with the B constraints::
     eco after:    setup -0.162 ns (TNS -0.31), hold 0.011 ns, slew violations 74
 
 Its route of every wire along the guides, with unchanged cells locked,
-ended clean in eight passes (31,273 to 0), and the antenna loop ran its
+ended clean in nine passes (31,273 to 0), and the antenna loop ran its
 five rounds with one net left. Sign-off counts 258 cells added, 55
 resized and 40 moved (0.14% of the synthesized cells) and 23,445 nets
 rerouted; the frozen check passes (ports, pins, pin order, outline, clock
@@ -147,6 +147,16 @@ B's ECO on it, with the B constraints::
 The top had 1,341 pins over 0.8 ns, against 3,299 on the earlier top and
 1,500 added cells to mend them with, because the flow's transition target
 applies to the repairs before the route and the top has none after it.
+
+Hand-off views
+--------------
+
+``make handoff STEPPING=A`` ran on A's top of record for the first time
+(2 threads, about 9 minutes): one extraction, a SPEF per corner at
+sign-off's capacitance scale, the abstract (466 pins) and a Liberty model
+per corner (libraries ``vdec_top_slow``, ``_fast``, ``_typ``), the GDS,
+the netlist and the SDC of both modes, 12 files and ``MANIFEST.sha256``
+in ``build/handoff/A``.
 
 What was not run
 ----------------
