@@ -28,17 +28,17 @@ vdec_idwt_b,setup_slack_ns,-0.160728
 vdec_idwt_b,synth_cells,28565
 vdec_idwt_b,timed_endpoints,41304
 vdec_idwt_b,wire_length_um,3.04016e+06
-vdec_top,bench_cycles,101081
-vdec_top,bench_out_samples_per_kcycle,2562
-vdec_top,cell_area_um2,1.36495e+06
+vdec_top,bench_cycles,100297
+vdec_top,bench_out_samples_per_kcycle,2583
+vdec_top,cell_area_um2,1.21661e+06
 vdec_top,core_area_um2,6.64988e+06
 vdec_top,die_area_um2,6.9719e+06
 vdec_top,excepted_endpoints,0
 vdec_top,exceptions,4
-vdec_top,hold_slack_ns,-0.306238
+vdec_top,hold_slack_ns,-0.055339
 vdec_top,period_ns,8.333
-vdec_top,power_mw,190.227
-vdec_top,setup_slack_ns,-1.40124
-vdec_top,synth_cells,61066
-vdec_top,timed_endpoints,61458
-vdec_top,wire_length_um,7.81802e+06
+vdec_top,power_mw,172.036
+vdec_top,setup_slack_ns,-0.442967
+vdec_top,synth_cells,62517
+vdec_top,timed_endpoints,53250
+vdec_top,wire_length_um,7.27205e+06
