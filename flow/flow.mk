@@ -346,12 +346,17 @@ B_SLEW_MARGIN ?= 5
 b_eco = A=$(FLOW_WORK)/$(1)/results; B=$(FLOW_WORK)/$(1)_b/results; \
 	if [ ! -f $$B/eco.done ] || [ $$A/6_final.odb -nt $$B/eco.done ]; then \
 	  rm -rf $(FLOW_WORK)/$(1)_b; mkdir -p $$B || exit 1; \
-	  cp $$A/6_final.odb $$B/5_b_start.odb && cp $$A/6_final.sdc $$B/5_route.sdc && \
+	  cp $$A/6_final.odb $$B/5_b_start.odb && cp $$A/6_final.sdc $$B/5_route.sdc && cp $$A/6_final.sdc $$B/5_1_grt.sdc && \
 	  cp $$A/clock_period.txt $$B/ || exit 1; \
 	  if [ -f $$A/scan_chains.txt ]; then cp $$A/scan_chains.txt $$B/; fi; \
 	  $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_IN=5_b_start.odb VDEC_ECO_REROUTE=$(B_REROUTE) VDEC_ECO_LOCK=1 SLEW_MARGIN=$(B_SLEW_MARGIN) \
 	    VDEC_ECO_NEIGHBOURS=$(B_NEIGHBOURS) VDEC_ECO_CLOCK_REPEATERS= VDEC_ECO_ANTENNAS=0 VDEC_SDC_EXTRA=$(FLOW_ROOT)/sdc/$(1)_b.sdc \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	  if [ -n "$(3)" ]; then \
+	    $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ROUTE_CONTINUE_ITERATIONS=$(3) VDEC_ROUTE_CONTINUE_IN=5_4_eco_drt.odb \
+	      VDEC_ROUTE_CONTINUE_OUT=5_4_eco_drt.odb run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl \
+	      RUN_LOG_NAME_STEM=5_4_eco_continue || exit 1; \
+	  fi; \
 	  $(call orfs_at,$(1),$(1)_b) $(2) \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas \
 	    || { echo "b_eco: the antenna loop stopped (logs/5_5_eco_antennas.log)"; exit 1; }; \
@@ -364,8 +369,13 @@ idwt-b:
 	$(call b_eco,vdec_idwt,)
 	$(MAKE) idwt-abstract IDWT_FOLDER=vdec_idwt_b
 
+# The top's ECO route goes on for B_TOP_CONTINUE_PASSES more passes from
+# its own database (flow/scripts/route_continue.tcl), since its ten passes
+# left 183 violations on the top of f2ad133, where A's own route had needed
+# nineteen passes. Not yet run.
+B_TOP_CONTINUE_PASSES ?= 20
 top-b:
-	$(call b_eco,vdec_top,IDWT_DIR=$(FLOW_WORK)/vdec_idwt_b/results)
+	$(call b_eco,vdec_top,IDWT_DIR=$(FLOW_WORK)/vdec_idwt_b/results,$(B_TOP_CONTINUE_PASSES))
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/vdec_idwt $(FLOW_WORK)/vdec_top $(FLOW_WORK)/vdec_idwt_b $(FLOW_WORK)/vdec_top_b
