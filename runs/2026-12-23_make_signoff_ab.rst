@@ -67,12 +67,13 @@ Results
      - -0.031 ns fast, -0.055 ns shift
      - 61 over 1.2 ns
      - 129 nets
-   * - vdec_top_b
-     - ECO still routing when written
-     - -0.476 ns before its route
-     - met before its route
-     - 421 over 0.8 ns before its route
-     - -
+   * - vdec_top_b (part of the checks)
+     - FAIL: routing (183 router violations), slack, electrical, clocks,
+       antenna, the setup goal; frozen passes
+     - -0.534 ns, 23
+     - met in functional mode; -0.075 ns in shift mode
+     - 212 over 0.8 ns
+     - 173 nets
 
 Partition, A and B
 ~~~~~~~~~~~~~~~~~~
@@ -148,6 +149,41 @@ The top had 1,341 pins over 0.8 ns, against 3,299 on the earlier top and
 1,500 added cells to mend them with, because the flow's transition target
 applies to the repairs before the route and the top has none after it.
 
+Its route of every wire (80,113 nets) along the guides, with unchanged
+cells locked, took its ten passes from 55,861 to 183 violations in about
+55 minutes on 8 threads, where A's own route had needed nineteen passes::
+
+    eco after: setup -0.534 ns (TNS -6.14), hold 0.024 ns, slew violations 212
+
+A run of part of the B checks (``--only`` size, placement, frozen,
+parasitics, corners, slack, electrical, clocks, antenna, routing, goals)
+reads 70 shorts and 46 spacing errors, setup -0.534 ns on 23 endpoints
+(``u_unpack/u_data/word_last[2]`` to ``pkt_trunc[59]``), hold met at
+60 ps at every corner in functional mode, and hold -0.075 ns in shift
+mode on 30 endpoints (``cs_data`` into the codestream input flops) with
+the output hold of ``s_axil_rvalid``, because the ECO repairs on the
+functional constraints only. The frozen check passes. Sign-off counts
+549 cells added, 305 resized and 155 moved (0.25%), and 46,159 nets
+rerouted.
+
+``make eco-cells`` on both levels::
+
+    vdec_idwt: 39623 cells in A, 302 added, 0 removed, 55 resized, 40 moved (0.10% of A's cells)
+    vdec_top: 79740 cells in A, 549 added, 0 removed, 305 resized, 155 moved (0.19% of A's cells)
+      vdec_top added in u_pbuf: 289
+      vdec_top added in (level): 176
+      vdec_top added in u_unpack: 37
+      vdec_top added in u_csin: 21
+    cells added over both levels: 851 (at most 1500)
+
+The project's count at the partition (302) is 44 above sign-off's (258);
+the difference is not yet traced, and the antenna loop's diodes are one
+candidate. Most of the top's new cells serve the
+precinct buffer, chiefly hold delay on the bank macros' inputs, and few
+the codestream inputs, whose 1.5 ns minimum input delay already gives them
+hold room. Hold repair is 1.95% of the top's cell area and 3.22% of the
+partition's in B.
+
 Hand-off views
 --------------
 
@@ -161,6 +197,12 @@ in ``build/handoff/A``.
 What was not run
 ----------------
 
-When this was written, the kit's DRC of A's top and the route of B's top
-had not ended, and the own checks (flat timing, scan shift, hold-buffer
-area, outline, the ECO's cell count) had not run on these layouts.
+``make signoff`` did not run whole in one call: the top stopped in its
+antenna loop and B's top in its setup passes, and the steps after each
+stop were run again by hand with the same commands. B's top was judged by
+part of the checks only (no DRC, LVS, power, IR drop, levels or record),
+and its own checks other than the hold area and the ECO's cell count (flat
+timing, scan shift and outline on B) were not run. B's partition and the
+top of record were run whole. The continued route of B's top (20 more
+passes) and the partition's flow with ``scan_mode`` held at 0 were not
+run.
