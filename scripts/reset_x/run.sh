@@ -57,8 +57,9 @@ fi
 sources=($(sources_of "$WORK/rtl"))
 
 # Icarus notes every ifnone path of the kit cells and many selects in always_comb,
-# and those notes are kept out of compile.log
-iverilog -g2012 -DFUNCTIONAL -s reset_x_tb -o "$WORK/sim.vvp" "${sources[@]}" "$here/reset_x_tb.sv" "${models[@]}" \
+# and those notes are kept out of compile.log. It takes no concurrent
+# assertion, so those the RTL checks in other simulators are left out.
+iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -s reset_x_tb -o "$WORK/sim.vvp" "${sources[@]}" "$here/reset_x_tb.sv" "${models[@]}" \
   > "$WORK/compile.raw" 2>&1 \
   || { grep -v 'ifnone\|constant selects' "$WORK/compile.raw" | head -20; fail "the RTL does not compile in Icarus"; }
 grep -v 'ifnone with an edge-sensitive path\|constant selects in always_' "$WORK/compile.raw" > "$WORK/compile.log" || true
