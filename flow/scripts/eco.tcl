@@ -14,6 +14,9 @@ load_design $eco_in 5_route.sdc
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(VDEC_SDC)
+if {[env_var_exists_and_non_empty VDEC_FLOW_SDC_EXTRA]} {
+  foreach sdc $::env(VDEC_FLOW_SDC_EXTRA) { source $sdc }
+}
 # The B stepping's constraints go on top of A's
 if {[env_var_exists_and_non_empty VDEC_SDC_EXTRA]} {
   foreach sdc $::env(VDEC_SDC_EXTRA) { source $sdc }

@@ -1,6 +1,11 @@
 # Port budgets against the built tree, then repair
 set ::clock_tree_built 1
 source $::env(VDEC_SDC)
+# Flow-only constraints of the level (VDEC_FLOW_SDC_EXTRA), such as the
+# top's shift-mode minimum input delays for hold repair
+if {[info exists ::env(VDEC_FLOW_SDC_EXTRA)] && $::env(VDEC_FLOW_SDC_EXTRA) ne ""} {
+  foreach sdc $::env(VDEC_FLOW_SDC_EXTRA) { source $sdc }
+}
 estimate_parasitics -placement
 
 # Setup in passes, each with or without buffering (VDEC_SETUP_PASSES).

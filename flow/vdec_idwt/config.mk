@@ -93,6 +93,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # an early branch after it, 0.65 ns ahead of the registers at the slow corner.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(VDEC_ROOT)/flow/scripts/macro_clock_detach.tcl
+# Tree buffers split and moved next to their loads after the tree
+# (flow/scripts/clock_relocate.tcl): MIN_UM SPREAD_UM ROUNDS
+export VDEC_CLOCK_RELOCATE = 150 250 3
 export POST_CTS_TCL = $(VDEC_ROOT)/flow/vdec_idwt/post_cts.tcl
 export MACRO_CLOCK_LEAD = 0.65
 export CTS_CLUSTER_SIZE = 8

@@ -17,6 +17,8 @@ VDEC_TOP_FILES ?= $(VDEC_RTL)/vdec_pkg.sv \
 export VERILOG_FILES = $(VDEC_TOP_FILES)
 export SDC_FILE = $(VDEC_ROOT)/sdc/vdec_top.sdc
 export VDEC_SDC = $(SDC_FILE)
+# Read by the flow's repairs after VDEC_SDC: shift mode's input hold budget
+export VDEC_FLOW_SDC_EXTRA = $(VDEC_ROOT)/sdc/vdec_top.flow_hold.sdc
 
 # Macros and corners
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(IDWT_DIR)/vdec_idwt.lef
@@ -146,6 +148,9 @@ export VDEC_ECO_CLOCK_REPEATERS = 700
 # early branch after it, 0.7 ns ahead of the registers at the slow corner.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(VDEC_ROOT)/flow/vdec_top/pre_cts.tcl
+# Tree buffers split and moved next to their loads after the tree
+# (flow/scripts/clock_relocate.tcl): MIN_UM SPREAD_UM ROUNDS
+export VDEC_CLOCK_RELOCATE = 150 250 3
 export POST_CTS_TCL = $(VDEC_ROOT)/flow/vdec_top/post_cts.tcl
 export MACRO_CLOCK_LEAD = 0.7
 # The precinct banks take their inputs from the request flops beside their
