@@ -237,8 +237,12 @@ top-grt:
 top-grt-probe:
 	$(call orfs,vdec_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe
 
+# Setup repair at the top's global route takes every failing endpoint
+# (TOP_GRT_TNS percent): with a tenth (31 of 316 on the top of f2ad133) the
+# routed top missed by 0.443 ns on endpoints outside that tenth.
+TOP_GRT_TNS ?= 100
 top-route:
-	$(call orfs,vdec_top) TNS_END_PERCENT=10 route
+	$(call orfs,vdec_top) TNS_END_PERCENT=$(TOP_GRT_TNS) route
 
 # The top's route stops after DETAILED_ROUTE_END_ITERATION passes and goes
 # on from its own database (flow/scripts/route_continue.tcl) in rounds of

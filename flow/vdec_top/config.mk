@@ -17,8 +17,10 @@ VDEC_TOP_FILES ?= $(VDEC_RTL)/vdec_pkg.sv \
 export VERILOG_FILES = $(VDEC_TOP_FILES)
 export SDC_FILE = $(VDEC_ROOT)/sdc/vdec_top.sdc
 export VDEC_SDC = $(SDC_FILE)
-# Read by the flow's repairs after VDEC_SDC: shift mode's input hold budget
-export VDEC_FLOW_SDC_EXTRA = $(VDEC_ROOT)/sdc/vdec_top.flow_hold.sdc
+# Read by the flow's repairs after VDEC_SDC (sdc/vdec_top.flow.sdc): shift
+# mode's input hold budget, and no setup repair from the scan controls
+export VDEC_FLOW_SDC_EXTRA = $(VDEC_ROOT)/sdc/vdec_top.flow.sdc
+
 
 # Macros and corners
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(IDWT_DIR)/vdec_idwt.lef
