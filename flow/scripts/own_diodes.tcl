@@ -41,6 +41,19 @@ proc ::vdec_antenna_pins {report} {
   return $pins
 }
 
+# The global-route cell (xMin yMin xMax yMax) that holds a point
+proc ::vdec_gcell {x y} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set die [[ord::get_db_block] getDieArea]
+  set x0 [lindex $xs 0]; set x1 [$die xMax]
+  foreach gx $xs { if {$gx <= $x} { set x0 $gx } elseif {$gx < $x1} { set x1 $gx; break } }
+  set y0 [lindex $ys 0]; set y1 [$die yMax]
+  foreach gy $ys { if {$gy <= $y} { set y0 $gy } elseif {$gy < $y1} { set y1 $gy; break } }
+  return [list $x0 $y0 $x1 $y1]
+}
+
 proc ::vdec_own_diodes {report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -63,19 +76,22 @@ proc ::vdec_own_diodes {report} {
     if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
       utl::error FLW 853 "Antenna report: $pin_name is not on net $net_name"
     }
-    if {[[$inst getMaster] isBlock]} {
-      utl::warn FLW 854 "Antenna pin $pin_name is a block's: no diode beside it"
-      continue
-    }
     set diode [odb::dbInst_create $block $master ANTENNA_OWN_$index]
     incr index
-    set box [$inst getBBox]
-    $diode setOrient [$inst getOrient]
-    $diode setLocation [expr {[$box xMin] - $width}] [$box yMin]
+    if {[[$inst getMaster] isBlock]} {
+      # A macro's or block's pin: the diode goes down at the pin, and the
+      # legalizer takes it to the nearest free site outside the macro
+      set box [$iterm getBBox]
+      $diode setLocation [$box xMin] [$box yMin]
+    } else {
+      set box [$inst getBBox]
+      $diode setOrient [$inst getOrient]
+      $diode setLocation [expr {[$box xMin] - $width}] [$box yMin]
+    }
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
     if {[$inst getGroup] ne "NULL"} { [$inst getGroup] addInst $diode }
-    lappend made $diode
+    lappend made [list [$diode getName] $iterm]
   }
   if {[llength $made] == 0} {
     utl::info FLW 855 "No gate pin breaks an antenna ratio: no diode placed"
@@ -83,8 +99,10 @@ proc ::vdec_own_diodes {report} {
   }
   # Only the new diodes move
   set locked {}
+  set new [dict create]
+  foreach entry $made { dict set new [lindex $entry 0] 1 }
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [string first ANTENNA_OWN_ [$inst getName]] != 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -94,7 +112,39 @@ proc ::vdec_own_diodes {report} {
   if {$failed} { utl::warn FLW 856 "Legalization of the diodes stopped: $message" }
   set dropped [::vdec_drop_illegal_diodes $::env(REPORTS_DIR)/own_diode_placement.json]
   global_connect
-  set placed [expr {[llength $made] - [llength $dropped]}]
+  # The router keeps a net's wires in a new session and does not see a pin
+  # that joined the net since, so each net with a new diode loses its wires
+  # and gains guides from the gate's global-route cell to the diode's:
+  # Metal1 at the diode, Metal2 over both cells.
+  set tech [[ord::get_db] getTech]
+  set m1 [$tech findLayer Metal1]
+  set m2 [$tech findLayer Metal2]
+  set nets {}
+  set placed 0
+  foreach entry $made {
+    lassign $entry name iterm
+    set diode [$block findInst $name]
+    if {$diode eq "NULL"} continue
+    incr placed
+    set net [$iterm getNet]
+    set gbox [$iterm getBBox]
+    set dbox [$diode getBBox]
+    set g [::vdec_gcell [expr {([$gbox xMin] + [$gbox xMax]) / 2}] [expr {([$gbox yMin] + [$gbox yMax]) / 2}]]
+    set d [::vdec_gcell [expr {([$dbox xMin] + [$dbox xMax]) / 2}] [expr {([$dbox yMin] + [$dbox yMax]) / 2}]]
+    set rect [odb::Rect]
+    $rect init {*}$d
+    odb::dbGuide_create $net $m1 $m2 $rect 0
+    set rect [odb::Rect]
+    $rect init [expr {min([lindex $g 0], [lindex $d 0])}] [expr {min([lindex $g 1], [lindex $d 1])}] \
+      [expr {max([lindex $g 2], [lindex $d 2])}] [expr {max([lindex $g 3], [lindex $d 3])}]
+    odb::dbGuide_create $net $m2 $m2 $rect 0
+    if {$net ni $nets} { lappend nets $net }
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  utl::info FLW 858 "Nets whose wires go, to be routed again with their diodes: [llength $nets]"
   utl::info FLW 857 "Own antenna diodes: [llength $made] made, $placed placed"
   return $placed
 }

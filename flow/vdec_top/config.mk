@@ -197,7 +197,10 @@ export CAP_MARGIN = 40
 
 # The antenna loop's repair stopped the tool on the top of f2ad133 (signal
 # 11 in RepairAntennas::setDiodeLoc, twice, with 129 nets to repair), so at
-# the top the B stepping's loop only checks and puts the fillers back. A's
-# loop after the continued route names its own rounds and goes on without
-# it when it stops.
-export VDEC_ECO_ANTENNA_ROUNDS = 0
+# the top both steppings' loops place their diodes themselves
+# (flow/scripts/own_diodes.tcl; a probe on that top's routed database: 150
+# diodes, the router joined them in 6 minutes with no violation, 129 nets to
+# 6 in one round). A's loop after the continued route names its own rounds
+# and goes on without it when it stops.
+export VDEC_ANTENNA_DIODES = own
+export VDEC_ECO_ANTENNA_ROUNDS = 3
