@@ -157,6 +157,16 @@ proc ::vdec_clock_relocate {min_um spread_um levels} {
         lappend loads $iterm
       }
       if {$skip || [llength $loads] == 0} continue
+      # A buffer fed by a clock gate or by the root stays by its driver: a
+      # gated tree's first buffer moved away from its sg13g2_slgcp_1 left
+      # the gate driving 0.16 pF at 1.02 ns of slew on the partition's
+      # global route (run record of the clock relocation).
+      set in [$inst findITerm A]
+      if {$in eq "NULL" || [$in getNet] eq "NULL"} continue
+      set feed [[$in getNet] getFirstOutput]
+      if {$feed eq "NULL"} continue
+      set feed_name [[$feed getInst] getName]
+      if {![string match clkbuf_* $feed_name] && ![string match clock_split_* $feed_name]} continue
       # Round 0 moves the leaf buffers only; later rounds their parents.
       if {$level == 0 && !$leafnet} continue
       if {$level > 0 && $leafnet} continue
@@ -194,15 +204,16 @@ proc ::vdec_clock_relocate {min_um spread_um levels} {
   return $moved
 }
 
-# The level's settings: VDEC_CLOCK_RELOCATE = MIN_UM SPREAD_UM ROUNDS (empty:
-# nothing moves). Splits, moves and legalizes.
+# The level's settings: VDEC_CLOCK_RELOCATE = MIN_UM SPREAD_UM ROUNDS
+# [SPLITS, 3] (empty: nothing moves). Splits, moves and legalizes.
 proc ::vdec_clock_relocate_run {} {
   if {![info exists ::env(VDEC_CLOCK_RELOCATE)] || [string trim $::env(VDEC_CLOCK_RELOCATE)] eq ""} {
     utl::info FLW 799 "Clock buffers left where the tree builder put them"
     return
   }
-  lassign $::env(VDEC_CLOCK_RELOCATE) min_um spread_um rounds
-  ::vdec_clock_split $min_um $rounds
+  lassign $::env(VDEC_CLOCK_RELOCATE) min_um spread_um rounds splits
+  if {$splits eq ""} { set splits 3 }
+  ::vdec_clock_split $min_um $splits
   ::vdec_clock_relocate $min_um $spread_um $rounds
   if {[info exists ::env(VDEC_DPL_ARGS)]} {
     detailed_placement {*}$::env(VDEC_DPL_ARGS)

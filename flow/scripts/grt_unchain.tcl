@@ -45,6 +45,18 @@ set spoil [expr {[info exists ::env(VDEC_UNCHAIN_SPOIL)] ? $::env(VDEC_UNCHAIN_S
 if {$spoil eq "name"} { lappend names no_such_rebuffer }
 set insts [::vdec_buffer_insts $names]
 puts "grt unchain: [llength $names] chained rebuffer cells behind a chain's head"
+# The step routes the whole design globally again, which on the partition
+# with its tree buffers by their loads took the overflow from 197 to 527 and
+# setup from -0.140 to -0.734 ns for 7 chained cells (run record of the
+# clock relocation). Below VDEC_UNCHAIN_MIN chained cells the stage's
+# database goes on unchanged.
+set unchain_min [expr {[info exists ::env(VDEC_UNCHAIN_MIN)] ? $::env(VDEC_UNCHAIN_MIN) : 0}]
+if {[llength $names] < $unchain_min && $spoil eq ""} {
+  puts "grt unchain: fewer than $unchain_min chained cells, the stage's database goes on unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unchained.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_unchained.sdc
+  return
+}
 if {[llength $insts] > 0} {
   if {$spoil ne "keep"} { remove_buffers {*}$insts }
   set left [llength [::vdec_rebuffer_chain_tails]]

@@ -22,3 +22,18 @@ foreach {corner scale} $::env(VDEC_CAP_SCALE) {
     {*}$words -corner $corner
   }
 }
+
+# Clock wires at the estimates: the platform gives the clock an RC near
+# Metal2's (2.49 ohm and 0.145 fF a micron). Where the clock nets are routed
+# on upper layers (VDEC_CLOCK_LAYERS in pre_grt.tcl), VDEC_CLOCK_WIRE_LAYER
+# gives the estimates that layer's values (or the pair's) at each corner.
+if {[info exists ::env(VDEC_CLOCK_WIRE_LAYER)] && $::env(VDEC_CLOCK_WIRE_LAYER) ne ""} {
+  foreach {corner scale} $::env(VDEC_CAP_SCALE) {
+    if {[sta::find_scene $corner] eq "NULL"} continue
+    if {[llength $::env(VDEC_CLOCK_WIRE_LAYER)] > 1} {
+      set_wire_rc -clock -layers $::env(VDEC_CLOCK_WIRE_LAYER) -corner $corner
+    } else {
+      set_wire_rc -clock -layer $::env(VDEC_CLOCK_WIRE_LAYER) -corner $corner
+    }
+  }
+}

@@ -20,6 +20,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock nets on upper layers (VDEC_CLOCK_LAYERS): on Metal2 and Metal3 a
+# clock wire has 2.5 and 1.5 ohm a micron, on Metal4 and Metal5 0.63 and
+# 0.68. In the partition, tree nets that cross the row-store stack took up
+# to 0.96 ns of wire delay at the fast corner on the global route (1 to 2 mm
+# round the macros), which gave 871 hold endpoints at the global route.
+if {[info exists ::env(VDEC_CLOCK_LAYERS)] && $::env(VDEC_CLOCK_LAYERS) ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(VDEC_CLOCK_LAYERS)
+}
+
 # Clock nets without their non-default rule
 # With congestion left, the router disables one clock net's rule at a time
 # and starts another 30 rounds, which never ended on this block.

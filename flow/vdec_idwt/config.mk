@@ -93,9 +93,19 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # an early branch after it, 0.65 ns ahead of the registers at the slow corner.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(VDEC_ROOT)/flow/scripts/macro_clock_detach.tcl
+# Clock nets routed on Metal4 and Metal5, and estimated so
+# (flow/scripts/pre_grt.tcl, flow/scripts/layer_rc.tcl)
+export VDEC_CLOCK_LAYERS = Metal4-Metal5
+# The global route's rebuffer chains are taken out only when there are at
+# least this many (flow/scripts/grt_unchain.tcl)
+export VDEC_UNCHAIN_MIN = 20
+export VDEC_CLOCK_WIRE_LAYER = Metal4 Metal5
 # Tree buffers split and moved next to their loads after the tree
-# (flow/scripts/clock_relocate.tcl): MIN_UM SPREAD_UM ROUNDS
-export VDEC_CLOCK_RELOCATE = 150 250 3
+# (flow/scripts/clock_relocate.tcl): MIN_UM SPREAD_UM ROUNDS. One round,
+# the leaves only: their parents moved too had left long unbuffered wires
+# above them (up to 0.96 ns at the fast corner on the partition's global
+# route, 871 hold endpoints).
+export VDEC_CLOCK_RELOCATE = 150 250 1
 export POST_CTS_TCL = $(VDEC_ROOT)/flow/vdec_idwt/post_cts.tcl
 export MACRO_CLOCK_LEAD = 0.65
 export CTS_CLUSTER_SIZE = 8

@@ -150,9 +150,17 @@ export VDEC_ECO_CLOCK_REPEATERS = 700
 # early branch after it, 0.7 ns ahead of the registers at the slow corner.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(VDEC_ROOT)/flow/vdec_top/pre_cts.tcl
+# Clock nets routed on Metal4 and Metal5, and estimated so
+# (flow/scripts/pre_grt.tcl, flow/scripts/layer_rc.tcl): the top's tree
+# nets run for millimetres, at 2.5 ohm a micron on Metal2
+export VDEC_CLOCK_LAYERS = Metal4-Metal5
+export VDEC_CLOCK_WIRE_LAYER = Metal4 Metal5
 # Tree buffers split and moved next to their loads after the tree
-# (flow/scripts/clock_relocate.tcl): MIN_UM SPREAD_UM ROUNDS
-export VDEC_CLOCK_RELOCATE = 150 250 3
+# (flow/scripts/clock_relocate.tcl): MIN_UM SPREAD_UM ROUNDS. One round,
+# the leaves only: their parents moved too had left long unbuffered wires
+# above them (up to 0.96 ns at the fast corner on the partition's global
+# route, 871 hold endpoints).
+export VDEC_CLOCK_RELOCATE = 150 250 1
 export POST_CTS_TCL = $(VDEC_ROOT)/flow/vdec_top/post_cts.tcl
 export MACRO_CLOCK_LEAD = 0.7
 # The precinct banks take their inputs from the request flops beside their
