@@ -55,7 +55,7 @@ if {[llength $names] < $unchain_min && $spoil eq ""} {
   puts "grt unchain: fewer than $unchain_min chained cells, the stage's database goes on unchanged"
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unchained.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_unchained.sdc
-  return
+  exit 0
 }
 if {[llength $insts] > 0} {
   if {$spoil ne "keep"} { remove_buffers {*}$insts }
