@@ -79,6 +79,11 @@ def main():
                 units[unit] = units.get(unit, 0) + 1
             for unit, count in sorted(units.items(), key=lambda item: -item[1]):
                 print(f"  {a_level} added in {unit}: {count}")
+            # Antenna diodes count among the added cells here; sign-off's own
+            # count of added cells leaves them out (on the B partition of
+            # f2ad133 the 44 cells between the two counts were all diodes)
+            diodes = [name for name in added if b_cells[name][0] == "sg13g2_antennanp"]
+            print(f"  {a_level} added antenna diodes: {len(diodes)}, other cells: {len(added) - len(diodes)}")
             if moved_percent > args.max_moved_percent:
                 print(f"FAIL {a_level}: {moved_percent:.2f}% of cells moved, over {args.max_moved_percent}%")
                 failed = True
