@@ -116,13 +116,12 @@ export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.03
 # Setup passes after the tree (flow/scripts/post_cts.tcl)
 export VDEC_SETUP_PASSES = sizing buffering sizing
-# Setup passes of the ECO on the routed database (flow/scripts/eco.tcl):
-# its buffering pass strings rebuffer chains as the global-route stage's
-# repair does (the partition of record's final database has 84 chained
-# rebuffer cells, 34 in a row on its worst path), so each chain but its head
-# goes before the last sizing pass. Not yet run in an ECO (run record of the
-# partition's rebuffer chains).
-export VDEC_ECO_SETUP_PASSES = sizing buffering unchain-tails sizing
+# Setup passes of the ECO on the routed database (flow/scripts/eco.tcl).
+# The ECO takes no buffers back: in its incremental global route the
+# unchain-tails pass removed 56 rebuffer cells and the route then found no
+# segment at a merged net's pin (GRT-0703, the partition with its tree
+# buffers by their loads), as the top's ECO had stopped on f2ad133.
+export VDEC_ECO_SETUP_PASSES = sizing buffering sizing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ECO on the routed database (flow/scripts/eco.tcl), with antenna repair on
