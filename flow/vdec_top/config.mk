@@ -150,11 +150,14 @@ export VDEC_ECO_CLOCK_REPEATERS = 700
 # early branch after it, 0.7 ns ahead of the registers at the slow corner.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(VDEC_ROOT)/flow/vdec_top/pre_cts.tcl
-# Clock nets routed on Metal4 and Metal5, and estimated so
-# (flow/scripts/pre_grt.tcl, flow/scripts/layer_rc.tcl): the top's tree
-# nets run for millimetres, at 2.5 ohm a micron on Metal2
-export VDEC_CLOCK_LAYERS = Metal4-Metal5
-export VDEC_CLOCK_WIRE_LAYER = Metal4 Metal5
+# Clock nets stay on every routing layer at the top. With them on Metal4
+# and Metal5 alone (flow/scripts/pre_grt.tcl) the routed top of 0dfa11f had
+# a level-8 tree net of 0.51 pF whose leaf took 0.90 ns of wire delay (no
+# vertical Metal4 over the bank column), port skew 0.912 ns on
+# u_bist/b_din[32], and hold -0.175 ns where the global route had met it
+# (run record of the tree buffers, clock layers and own diodes).
+export VDEC_CLOCK_LAYERS =
+export VDEC_CLOCK_WIRE_LAYER =
 # Tree buffers split and moved next to their loads after the tree
 # (flow/scripts/clock_relocate.tcl): MIN_UM SPREAD_UM ROUNDS. One round,
 # the leaves only: their parents moved too had left long unbuffered wires

@@ -1,0 +1,105 @@
+Tree buffers by their loads, clocks on Metal4-Metal5, own antenna diodes
+=======================================================================
+
+Three causes read from the layouts of record (make signoff run record)
+were fixed in the flow and run: the partition's far leaf buffers, the
+top's antenna repair after the route, and the top's global-route repair
+that stopped on one endpoint. This record gives the probes, the trials
+judged at the global route, and the runs to sign-off.
+
+Causes
+------
+
+Partition clock slew. The 188 register clock pins at up to 1,120 ps
+(typical corner, limit 150 ps) hang on tree nets whose buffer the tree
+builder left on the row-store stack's west edge (x = 405 um) or above it
+(y = 1,157 um), where its branch points fell on the macros: 141 tree nets
+had their loads 250 to 830 um from their driver (a script over the final
+database; for example ``u_vlift/u_write_low`` entry 3's leaf buffer at
+(406, 1017) drove four registers at (999 to 1066, 839 to 862)). Some leaf
+nets held two clusters, one each side of a macro.
+
+Top antennas. ``repair_antennas`` after the route stops the tool (signal
+11 in ``RepairAntennas::setDiodeLoc``). With the repair's debug output on
+the top of record's routed database, it stopped on the second diode of its
+second net (``b_bm[49]``, whose gates are four standard cells), so it is
+not a block's pin.
+
+Top setup at the global route. The stage's repair took a tenth of the
+failing endpoints (31 of 316) and ended at -0.336 ns on ``u_idwt/scan_en``,
+a scan control that both sign-off modes hold by case analysis; the routed
+top then missed by 0.443 ns on endpoints outside that tenth, the worst a
+``sg13g2_nor2_2`` driving 211 fF into a bank's ``wdata_q`` 764 um away.
+Shift-mode hold on the codestream inputs (-0.055 ns) came from the flow
+repairing with the functional budget alone (1.5 ns minimum input delay,
+against shift mode's 0 ns).
+
+Fixes
+-----
+
+* ``flow/scripts/clock_relocate.tcl``, after the tree at both levels
+  (``VDEC_CLOCK_RELOCATE``): a tree net with a register among its loads
+  whose loads spread over more than 150 um from their centre gets a second
+  buffer of the same kind on the same input net, the loads split at the
+  widest gap (up to three splits); then each leaf buffer whose loads lie
+  within 250 um of their centre, and more than 150 um from it, moves to
+  that centre. A buffer fed by a clock gate or the root stays. The number
+  of buffers on every path is unchanged.
+* Clock nets on Metal4 and Metal5 (``VDEC_CLOCK_LAYERS`` in
+  ``pre_grt.tcl``), and the estimates' clock wire on those layers
+  (``VDEC_CLOCK_WIRE_LAYER`` in ``layer_rc.tcl``): the platform's clock
+  wire is 2.49 ohm a micron, near Metal2's 2.54; Metal4 and Metal5 have
+  0.63 and 0.68.
+* The partition's unchain step runs only for 20 chained rebuffer cells or
+  more (``VDEC_UNCHAIN_MIN``), and neither level's ECO takes buffers back.
+* Top: the global route's setup repair takes every failing endpoint
+  (``TOP_GRT_TNS`` 100); a flow-only SDC (``sdc/vdec_top.flow.sdc``) takes
+  setup from the scan controls out of the repair and gives the codestream
+  inputs shift mode's minimum input delay.
+* Top: the antenna loops after the route place their own diodes
+  (``flow/scripts/own_diodes.tcl``): one ``sg13g2_antennanp`` beside each
+  gate pin that the check names, every other cell locked while the
+  legalizer places the diodes, then the nets' wires destroyed and guides
+  added from the gate's global-route cell to the diode's, so that the
+  router joins them.
+
+Probes
+------
+
+Relocation on the partition of record's tree (4_cts, placement
+estimates, slow corner, clock pins over 150 ps)::
+
+    before                          193 pins, worst 416 ps
+    moves only, spread 60 um         132 pins, worst 416 ps
+    moves only, spread 250 um         55 pins, worst 389 ps
+    splits and moves (3 rounds)        0 pins, worst 142 ps
+
+Own diodes on the top of record's routed database (4 threads)::
+
+    before    129 nets, 150 pins over a ratio
+    round 1   150 diodes, 129 nets' wires destroyed, route 6 minutes, 0 violations
+    after       6 nets
+
+The first form, without destroying the nets' wires, left all 129: the
+router keeps a net's wires in a new session and does not see a new pin.
+
+Partition trials, judged at the global route
+--------------------------------------------
+
+Each from the same placement (stages 1 to 3 of a run at 1b82633, whose
+partition sources equal HEAD's)::
+
+    trial                                       overflow  setup    hold before / after repair
+    record (d65491e, no relocation)                  43   -0.113   -1.501 (left)
+    relocation, 3 rounds, clocks on Metal2-5        428   -0.168   871 endpoints, -0.847 / -0.013
+      then unchain (fresh global route)            2178   -1.169   -0.054
+    relocation, 3 rounds, clocks on Metal4-5        197   -0.140   395 endpoints, -1.016 / -0.228
+    relocation, leaves only, clocks on Metal4-5     163   -0.078   279 endpoints / +0.020
+
+With parents moved too, a parent drove its moved child over 1 to 2 mm
+with no buffer between: on the global route a gated tree's first buffer
+took 0.96 ns of wire delay at the fast corner, and a clock gate
+(``sg13g2_slgcp_1``) drove 0.16 pF at 1.02 ns of slew. The last trial is
+the flow's.
+
+RUNS_PENDING
