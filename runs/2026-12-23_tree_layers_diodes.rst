@@ -102,4 +102,87 @@ took 0.96 ns of wire delay at the fast corner, and a clock gate
 (``sg13g2_slgcp_1``) drove 0.16 pF at 1.02 ns of slew. The last trial is
 the flow's.
 
+Top trial, to sign-off
+----------------------
+
+The top of 0dfa11f (``make top-route top-final`` at 8 threads, from the
+synthesis and placement of the same run at 8f6fd70, whose top sources
+differ only in the files named above; on the partition of record's
+views), with relocation, clocks on Metal4-Metal5, the global route's
+repair over every endpoint, the flow-only SDC and the own diodes::
+
+    tree           15 leaf splits, 1 leaf moved (the top's parents moved
+                   too, 163 of them, in a first start that was stopped)
+    global route   overflow 21, setup -0.490 ns after repair (12 endpoints,
+                   u_unpack/u_data pkt_trunc), hold +0.030 ns; antenna repair
+                   stopped on 2 diodes (DPL-0036), route made again, 504 nets left
+    detailed route 45,651 / 21,874 / 20,342 / 976 / 104 / 16 / 0 violations
+                   in 7 passes, 36 minutes (the top of record needed 19)
+    antenna loop   473 nets: 527 diodes, route clean; 22 nets: 25 diodes;
+                   10 nets: 11 diodes; 9 nets left
+
+``signoff run signoff/vdec_top.toml`` (6 jobs, about 50 minutes)::
+
+    SIGNOFF OPEN vdec_top (not signed off): 26 passed; open: antenna, slack, clocks, electrical, levels
+
+against the top of record (f2ad133):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top of record
+     - trial
+   * - setup, slow
+     - -0.443 ns, 20 endpoints
+     - -0.534 ns, 27 (word_last to pkt_trunc in u_unpack/u_data)
+   * - hold, func
+     - -0.031 ns fast
+     - -0.153 ns slow (a bank's wdata_q into its macro), -0.175 ns fast, 82 endpoints
+   * - hold, shift
+     - -0.055 ns fast (cs_data), output hold -0.020 ns
+     - cs_data met; output hold -0.180 ns (s_axil_rvalid)
+   * - clock slew, typical
+     - 237 ps on 2 pins
+     - met
+   * - port skew
+     - met
+     - 0.912 ns on 1 of 388 port registers (u_bist/b_din[32])
+   * - slew pins, slow
+     - 61
+     - 72 (worst a bank macro's A_BM[39] at 2.806 ns, limit 0.595)
+   * - capacitance
+     - met
+     - 4 pins (worst 329.7 fF on a hold fallback cell, limit 300)
+   * - antenna nets
+     - 129
+     - 9
+   * - DRC, LVS, routing
+     - pass
+     - pass
+   * - power, IR drop
+     - 172.04 mW
+     - 172.2 mW, 0.214% on VDD
+
+Read from the reports: the bank's macro clock branch arrives 0.25 ns after
+the launching register (3.379 against 3.123 ns at the slow corner), where
+the branch should lead it; the tree builder's branch tap was already 0.73 ns
+short of its target lead after the tree (macros at 2.55 ns for a target of
+1.82), as it was on the top of record, and the global route's hold repair
+met hold on the global route's clock estimate, which the routed clock on
+Metal4-Metal5 did not keep. Port skew: ``clkbuf_8_130_0_clk_regs`` drives
+0.51 pF and its leaf buffer takes 0.90 ns of wire delay, since a clock
+net on Metal4-Metal5 alone finds no vertical Metal4 over the bank column
+and goes round it. Setup: ``u_unpack/u_data`` stands in two clusters, about
+4,000 cells beside the count store in the west and 1,617 beside the bank
+column's write queues in the north-east (its packet, sequencer and word
+registers), and the word_last to pkt_trunc path crosses between them
+through six repeaters on 250 to 420 fF nets; the repair over every
+endpoint did not shorten it.
+
+So the top goes back to clock nets on every layer (80fd910). The own
+diodes stay at both steppings' antenna loops; relocation and the
+global-route repair over every endpoint stay. The top of record is still
+f2ad133's; this top is not recorded (no ``--record``).
+
 RUNS_PENDING

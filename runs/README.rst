@@ -597,3 +597,30 @@ diagnosis and the fix.
      - 0 (1 antenna net)
      - 764,460
      - ``2026-12-23_make_signoff_ab``
+   * - idwt, tree buffers and their parents moved (1b82633, from its own synthesis)
+     - global route, then the unchain step's fresh global route; stopped before the detailed route
+     - -0.168 (-1.169 after unchain)
+     - -48.1
+     - -0.013 (871 endpoints before repair)
+     - 428 (2,178 after unchain)
+     - -
+     - -
+     - ``2026-12-23_tree_layers_diodes``
+   * - idwt, leaf buffers moved, clocks on Metal4-Metal5 (7b09545, placement of the run above)
+     - route of 30 passes (105 left), ECO: repaired to +0.014, its route of every wire left 30
+     - -1.121 (after the ECO)
+     - -6.59
+     - -0.079
+     - 163
+     - 30
+     - -
+     - ``2026-12-23_tree_layers_diodes``
+   * - top, tree buffers, clocks on Metal4-Metal5, repair over every endpoint, own diodes (0dfa11f, on the partition of record's views)
+     - sign-off whole run (DRC, LVS, routing pass)
+     - -0.534
+     - -4.76
+     - -0.175
+     - 21
+     - 0 (9 antenna nets)
+     - 1,221,946
+     - ``2026-12-23_tree_layers_diodes``
