@@ -1,5 +1,5 @@
 Tree buffers by their loads, clocks on Metal4-Metal5, own antenna diodes
-=======================================================================
+========================================================================
 
 Three causes read from the layouts of record (make signoff run record)
 were fixed in the flow and run: the partition's far leaf buffers, the
@@ -180,9 +180,72 @@ registers), and the word_last to pkt_trunc path crosses between them
 through six repeaters on 250 to 420 fF nets; the repair over every
 endpoint did not shorten it.
 
+The bank column's macro branches miss their lead on both tops, and that is
+where the hold misses sit: with taps held within 400 um of the pins
+(``sram_clock_branches.tcl``), the four column branches reach the macros
+at 3.05 to 3.64 ns for a target of 2.36 ns on the top of record (0.7 to
+1.3 ns late, COLUMN_CLOCK_LEAD 1.2), and at 2.55 to 3.02 ns for 1.82 on
+the trial. A trunk from an earlier point of the tree, with its own delay
+to reach the target, is the next step; it is not written yet.
+
 So the top goes back to clock nets on every layer (80fd910). The own
 diodes stay at both steppings' antenna loops; relocation and the
 global-route repair over every endpoint stay. The top of record is still
 f2ad133's; this top is not recorded (no ``--record``).
 
-RUNS_PENDING
+Partition trial, to sign-off
+----------------------------
+
+The partition of the last trial above (leaves moved, clocks on
+Metal4-Metal5, 7b09545, with the ECO's setup passes of f0d4bb9
+(no buffer removal)): the route stopped at its 30 passes with 105
+violations, the ECO repaired the extraction to +0.014 ns and hold
++0.030 ns, its route of every wire ended at -1.121 ns and 30 violations,
+and the antenna loop took the antenna nets to 0 with 47 router
+violations left. ``signoff run signoff/vdec_idwt.toml`` (6 jobs)::
+
+    SIGNOFF FAIL vdec_idwt (not signed off): 23 passed; failed: routing, lvs, record; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition of record
+     - trial
+   * - clock slew, typical
+     - 1,120 ps on 188 pins
+     - 156.6 ps on 2 pins (bist_din_q of row-store macro 0)
+   * - port skew, slow
+     - 0.575 ns, 4 registers
+     - 0.976 ns, 69 registers (u_vlift/u_write_low/head[24])
+   * - setup, slow
+     - -0.974 ns, 11 endpoints
+     - -1.150 ns, 36 (u_rowstore/pair_q[1] to u_vlift/stage3_even[21])
+   * - hold
+     - -0.011 ns slow
+     - -0.045 ns fast (bist_addr[1])
+   * - routing, LVS
+     - pass
+     - 8 shorts to VDD/VSS on Metal4 and Via4 at row-store macro 3's pin
+       edge (y = 927 to 967 um), one LVS short
+   * - fanout
+     - met
+     - 2 tree nets at 10 (limit 8): the split's clone loads its parent net
+
+So moving the leaves mends the clock slew at sign-off, but the trial is
+worse on everything else: the moved buffers and the split clones crowd the
+channels (163 overflows against 43) and the pin edge of macro 3, and the
+gated trees' arrivals spread further (port skew). The split now leaves a
+parent net with eight loads alone. The partition of record stays
+d65491e's; the partition's settings (relocation, clock layers) stay in
+the flow for the next trial, which must keep the moved buffers out of
+the channels' mouths and balance the gated trees after the moves.
+
+Not run
+-------
+
+The B stepping on either trial, the own checks (flat timing, scan shift,
+hold area, outline) on them, and a top on the trial partition. A second
+top at 80fd910 (clock nets on every layer) was started from the same
+placement and was in its detailed route when this record was written;
+its global route had 2 overflows.

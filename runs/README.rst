@@ -624,3 +624,12 @@ diagnosis and the fix.
      - 0 (9 antenna nets)
      - 1,221,946
      - ``2026-12-23_tree_layers_diodes``
+   * - idwt, the same partition after its ECO and antenna loop
+     - sign-off whole run (FAIL: routing, LVS)
+     - -1.150
+     - -7.53
+     - -0.045
+     - 163
+     - 8 shorts (0 antenna nets)
+     - -
+     - ``2026-12-23_tree_layers_diodes``

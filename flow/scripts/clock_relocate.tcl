@@ -79,6 +79,10 @@ proc ::vdec_clock_split {spread_um rounds} {
       }
       if {!$leaf || $macro} continue
       if {[lindex [::vdec_clock_centre $loads] 2] <= $spread_dbu} continue
+      # The clone loads the parent net: Liberty's fanout limit of 8 holds
+      # there too (the trial partition had two parent nets at 10)
+      set parent_loads [llength [::vdec_clock_loads [$in getNet]]]
+      if {$parent_loads >= 8} continue
       lappend work [list $inst $net $loads]
     }
     foreach entry $work {
