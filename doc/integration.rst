@@ -250,7 +250,9 @@ its functional port, on ``clk`` and with the budget above. ``bist_sel``
 picks the macro (interface document, SRAM BIST).
 
 * Entry: ``bist_en`` goes high. The core stalls from the edge that
-  samples it high, and ``cs_ready`` stays low while it is stalled. An
+  samples it high. ``cs_ready`` falls at the second edge after the edge
+  that samples ``bist_en`` high, so up to two more words are accepted,
+  which wait in the skid buffer until BIST ends. An
   access sampled in that cycle or the next is dropped, so the first access
   is sampled two cycles after ``bist_en`` rises. A change of ``bist_sel``
   drops accesses in the same way.
@@ -258,7 +260,8 @@ picks the macro (interface document, SRAM BIST).
   reads. Read data is on ``bist_dout`` exactly 5 cycles after the edge
   that sampled the read.
 * Exit: ``bist_en`` goes low. The core resumes where it stopped, two
-  cycles after the edge that samples ``bist_en`` low.
+  cycles after the edge that samples ``bist_en`` low. ``cs_ready`` rises
+  again at the fourth edge after the edge that samples ``bist_en`` low.
 
 BIST does not restore what it writes, so a session that writes runs with
 the decoder idle. The specification (SRAM BIST) gives the full rules.

@@ -62,9 +62,10 @@ Codestream port
 
 A word moves in a ``clk`` cycle where ``cs_valid`` and ``cs_ready`` are
 both high. ``cs_ready`` comes straight from a flop. It is low while the
-core is in reset, while the FIFO is full, while four picture starts are
-held in the FIFO and the offered word is marked, and while BIST owns the
-memories. After a core reset, and after an abort, words are accepted and
+core is in reset, while the FIFO is full, while a marked word waits in the
+skid buffer because four picture starts are held in the FIFO (that word and
+the one after it are accepted before ``cs_ready`` falls), and around a BIST
+session as given under SRAM BIST. After a core reset, and after an abort, words are accepted and
 dropped until the next marked word. A word offered in the first cycle after
 the core reset ends is accepted if ``cs_ready`` is high in that cycle; the
 testbench run ``core_reset`` checks that such a marked word starts a
@@ -127,9 +128,11 @@ reset.
 Access order
 ~~~~~~~~~~~~
 
-* AW and W may come in either order or together; the write takes effect in
-  the cycle in which both are held, and B follows one cycle later. A
-  second write is not accepted until B has moved.
+* AW and W may come in either order or together. The register takes the
+  written value at the edge after the one that accepts the later of AW and
+  W, and BVALID rises at that same edge. A read accepted at that edge or
+  earlier returns the old value. A second write is not accepted until B
+  has moved.
 * A read returns the register as it was in the cycle in which AR was
   accepted. R follows one cycle later; a second read is not accepted until
   R has moved.
@@ -154,9 +157,13 @@ when the core reset asserts are lost. The working size returns to 1920 x
 An AXI reset alone returns every register to its reset value, including
 STATUS and PICTURES. The core finishes the picture in flight with the size
 it had loaded; events raised during the AXI reset are held by the core and
-counted once the register block leaves reset. The next picture is checked
-against the reset values of WIDTH and HEIGHT, so software writes them
-again before offering it.
+counted once the register block leaves reset. A core reset that begins
+and ends while the register block is in reset does not set CORE_RESET.
+
+A picture that starts while the register block is in reset is checked
+against the size the core already holds. A picture that starts after the
+reset is checked against the reset values of WIDTH and HEIGHT, so software
+writes them again before offering it; near the release the order is free.
 
 SRAM BIST
 ---------
@@ -174,8 +181,8 @@ bist_sel  macro
 
 Every BIST input is sampled on every ``clk`` edge. An access is a sampled
 cycle with ``bist_en`` and ``bist_men`` high. With ``bist_wen`` it writes
-``bist_din`` under ``bist_bm`` at ``bist_addr`` of the selected macro; with
-``bist_ren`` it reads. A read's data is on ``bist_dout`` from 5 cycles
+the bits of ``bist_din`` whose ``bist_bm`` bit is 1 at ``bist_addr`` of the
+selected macro; with ``bist_ren`` it reads. A read's data is on ``bist_dout`` from 5 cycles
 after the sampling edge until the next read's data replaces it; the data
 path follows the select of the read itself, so changing ``bist_sel`` after
 a read does not change what it returns. With both ``bist_wen`` and
@@ -189,7 +196,12 @@ cycles, in which a precinct bank may still perform the core's last request.
 
 The core stalls from the first sampled ``bist_en`` until two cycles after
 the first sampled low. Memory reads already issued by the core complete.
-``cs_ready`` is low while the core is stalled. Decoding continues after
+``cs_ready`` falls at the second edge after the edge that samples
+``bist_en`` high, so up to two more words are accepted, which wait in the
+skid buffer until BIST ends. It rises again at the fourth edge after the
+edge that samples ``bist_en`` low. After a core reset that ends while
+``bist_en`` is high, the first edge after the reset counts as the edge
+that samples it high. Decoding continues after
 BIST where it stopped, so a BIST session in mid-traffic must leave the
 contents it found; a session that writes is run with the decoder idle.
 

@@ -242,8 +242,8 @@ fits, so the dequantizer needs no saturation.
 End of picture
 ~~~~~~~~~~~~~~
 
-The word after the last precinct has ``0xFF11`` in bits 63:48 and zero
-elsewhere.
+The word after the last precinct has ``0xFF11`` in bits 63:48; bits 47:0
+are reserved and not checked.
 
 Errors
 ~~~~~~
@@ -273,7 +273,8 @@ reaches the next picture's marked word while the current picture is still
 being parsed, or a data segment that skips over it, raises MARKER: this is
 how a truncated picture is found, and decoding resumes at that word. When a
 picture holds more than one fault, which flag is raised is not defined,
-since the readers run apart; each testbench case holds one fault.
+since the readers run apart; each testbench case holds one fault. A wrong
+``Lcnt`` raises one or more of LENGTH, MARKER, COUNT and SIGN.
 
 A core reset empties the FIFO, so every picture whose first word was
 accepted before the reset ended is lost, and the core waits for the next
@@ -284,7 +285,7 @@ without a flag. Reserved header bits are not checked. A slice index other
 than the next one raises MARKER.
 
 An abort, like a reset, returns every unit to its reset state: the fill
-half, the role bits and the count-store parity start again from zero, the
+half and the role bits start again from zero, the
 buffer's queues are emptied, and no ``rvalid`` returns for a read accepted
 before the abort. The only exception is the pixel port's skid buffer, whose
 beats (up to two) are still sent.
@@ -533,7 +534,10 @@ Two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` side by side form a 256-word FIFO of
 64 bits, port A writing and port B reading. ``cs_data`` and ``cs_valid`` go
 straight into flops, and ``cs_ready`` comes straight from a flop, through a
 two-entry skid buffer. Words are numbered by their stream position modulo
-2^16, and word ``q`` sits at address ``q & 255``.
+2^16, and word ``q`` sits at address ``q & 255``. Words kept in the FIFO
+are numbered from 0 after a core reset, so the first marked word after it
+is word 0; words dropped at the port while the core waits for a marked
+word get no number.
 
 Two readers share the read port, at most one word a cycle between them:
 
@@ -587,7 +591,7 @@ mode), its length and the shifter select. The data pass's loop is ``B``
 
 The count store is one ``RM_IHPSG13_2P_512x32_c2_bm_bist``. It holds eight
 4-bit counts a word, group ``g`` in bits ``4*(g%8)+3 : 4*(g%8)``. Precinct
-parity ``a`` (alternating like the buffer halves, reset to 0) selects
+parity ``a`` (reset to 0 by a core reset, free after an abort) selects
 words ``256*a`` onwards, and packet ``k`` starts at word 0, 60, 91, 122,
 182 or 212 of that area. The count pass reads the previous precinct's
 counts from the other area for prediction.
@@ -707,8 +711,8 @@ bist_sel  macro
 ========= ==========================================
 
 The inputs are sampled at the north edge every cycle. With ``bist_en`` and
-``bist_men`` high, ``bist_wen`` writes ``bist_din`` under ``bist_bm`` at
-``bist_addr`` of the selected macro, and ``bist_ren`` reads it. A read's
+``bist_men`` high, ``bist_wen`` writes the bits of ``bist_din`` whose ``bist_bm``
+bit is 1 at ``bist_addr`` of the selected macro, and ``bist_ren`` reads it. A read's
 data appears on ``bist_dout`` exactly 5 cycles after the edge that sampled
 the request and holds until the next read returns. For the 32-bit macros
 bits 31:0 are used and ``bist_dout[63:32]`` is zero; for the 256-word FIFO
