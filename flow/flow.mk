@@ -16,7 +16,7 @@ report = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place
   REPORT_IMAGE=$(FLOW_WORK)/$(1)/reports/$(2).png OPENROAD_CMD="openroad -gui -exit -no_init -threads $(FLOW_CORES)" \
   QT_QPA_PLATFORM=offscreen RUN_LOG_NAME_STEM=report_$(2)
 
-.PHONY: rtl-snapshot idwt-lanes idwt-synth idwt-place idwt-repair idwt-tree idwt-grt idwt-route idwt-eco idwt-final idwt-report idwt-abstract
+.PHONY: rtl-snapshot idwt-lanes idwt-synth idwt-place idwt-repair idwt-tree idwt-grt idwt-route idwt-eco idwt-final idwt-report idwt-abstract idwt-clock-lead
 .PHONY: top-synth top-place top-repair top-tree top-grt top-grt-probe top-route top-route-continue top-eco top-final top-report top-spef top-abstract
 .PHONY: floorplan-check floorplan-check-bad flow-clean unit-table
 
@@ -162,6 +162,14 @@ idwt-abstract:
 	  done; \
 	  touch $(IDWT_VIEWS_MARK); \
 	fi
+
+# The partition's clock insertion delay to its port registers, the figure
+# that the top aims its clock pin at (PARTITION_CLOCK_LEAD in the top's
+# configuration). Written to the results folder as clock_lead.txt.
+IDWT_LEAD_STAGE ?= 6_final
+idwt-clock-lead:
+	$(call orfs_at,vdec_idwt,$(IDWT_FOLDER)) LEAD_STAGE=$(IDWT_LEAD_STAGE) \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/clock_lead.tcl RUN_LOG_NAME_STEM=clock_lead_$(IDWT_LEAD_STAGE)
 
 # Hand-off views of a stepping's final database, written into a folder of
 # their own beside its results so that the flow's views stay as they are.
