@@ -4,7 +4,7 @@ ROOT ?= $(abspath $(dir $(SIM_CHECKS_MK))/..)
 SIM_WORK ?= $(ROOT)/build/sim_checks
 SIM_SCRIPTS := $(ROOT)/scripts
 
-.PHONY: scan-shift scan-shift-idwt scan-shift-top scan-shift-bad reset-x reset-x-bad workload-full
+.PHONY: scan-shift scan-shift-idwt scan-shift-top scan-shift-bad reset-x reset-x-bad workload-full workload-lanes
 
 # Scan shift inputs. A netlist given as SCAN_*_NETLIST is used instead of
 # writing one from the database.
@@ -86,3 +86,15 @@ WORKLOAD_JOBS ?= 3
 workload-full:
 	WORK=$(WORKLOAD_WORK) CASE=$(WORKLOAD_CASE) JOBS=$(WORKLOAD_JOBS) PYTHON=$(PYTHON) \
 	  bash $(SIM_SCRIPTS)/workload_full.sh
+
+# The same run at each lane count, on both workload cases, for the
+# specification's period and latency figures
+WORKLOAD_LANES ?= 5 6 7 8
+WORKLOAD_LANE_CASES ?= workload workload_1080
+workload-lanes:
+	for lanes in $(WORKLOAD_LANES); do \
+	  for case in $(WORKLOAD_LANE_CASES); do \
+	    WORK=$(WORKLOAD_WORK)_n$$lanes LANES=$$lanes CASE=$$case JOBS=$(WORKLOAD_JOBS) PYTHON=$(PYTHON) \
+	      bash $(SIM_SCRIPTS)/workload_full.sh | sed "s/^/n$$lanes $$case: /" || exit 1; \
+	  done; \
+	done

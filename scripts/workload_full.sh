@@ -32,6 +32,16 @@ module sg13g2_slgcp_1 (output wire GCLK, input wire GATE, input wire CLK, input 
 endmodule
 EOF
 
+# RTL at another lane count (LANES), from a copy with N_LANES changed in the package
+rtl=rtl
+if [ -n "${LANES:-}" ]; then
+  rtl=$WORK/rtl
+  rm -rf "$rtl"
+  cp -r rtl "$rtl"
+  sed -i "s/localparam int N_LANES = [0-9]*;/localparam int N_LANES = $LANES;/" "$rtl/vdec_pkg.sv"
+  grep -q "localparam int N_LANES = $LANES;" "$rtl/vdec_pkg.sv" || fail "N_LANES not set in $rtl"
+fi
+
 # Bench, with arrays for a 1920 x 1080 picture. Verilator skips the build
 # when no source has changed since the last one.
 sram=$KIT/sg13g2_sram/verilog
@@ -44,8 +54,8 @@ done
 started=$SECONDS
 verilator --binary -j "$JOBS" --threads 1 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL -GMAX_WORDS=262144 -GMAX_BEATS=1048576 \
-  --Mdir "$WORK/obj" --top-module vdec_tb -o bench -Irtl \
-  rtl/vdec_pkg.sv $(ls rtl/*.sv | grep -v '/vdec_pkg.sv$') "$WORK/sg13g2_slgcp_1.v" \
+  --Mdir "$WORK/obj" --top-module vdec_tb -o bench -I"$rtl" \
+  "$rtl/vdec_pkg.sv" $(ls "$rtl"/*.sv | grep -v '/vdec_pkg.sv$') "$WORK/sg13g2_slgcp_1.v" \
   "${models[@]}" tb/vdec_tb.sv > "$WORK/build.log" 2>&1 \
   || { tail -20 "$WORK/build.log"; fail "bench build, see $WORK/build.log"; }
 echo "bench built in $((SECONDS - started)) s: $WORK/obj/bench"

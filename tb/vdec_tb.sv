@@ -398,6 +398,8 @@ module vdec_tb #(
   bit check_done;
   int check_low_picture;
   int beats_total;
+  int words_total;
+  longint first_word_cycle;
   int beats_seen;
   longint first_beat_cycle;
   longint last_beat_cycle;
@@ -492,6 +494,12 @@ module vdec_tb #(
       push_hypothesis(0, 0);
       adopt_hypotheses();
       beats_total = 0;
+      words_total = 0;
+    end
+    if (powered && rst_n && cs_valid && cs_ready) begin
+      if (words_total == 0)
+        first_word_cycle <= cycle;
+      words_total++;
     end
     if (powered && rst_n && m_axis_tvalid && m_axis_tready) begin
       check_beat({m_axis_tuser, m_axis_tlast, m_axis_tdata});
@@ -1284,6 +1292,7 @@ module vdec_tb #(
     rate = longint'(beats_seen) * 4 * 1000 / span;
     $display("FIGURE out_samples_per_kcycle %0d", rate);
     $display("FIGURE cycles %0d", last_beat_cycle - release_cycle);
+    $display("FIGURE first_beat_cycles %0d", first_beat_cycle - first_word_cycle);
     if (rate < MIN_SAMPLES_PER_KCYCLE)
       fail($sformatf("workload sustains %0d samples per 1,000 cycles, at least %0d are required", rate, MIN_SAMPLES_PER_KCYCLE));
   endtask
@@ -1705,7 +1714,9 @@ module vdec_tb #(
     hypothesis_beat[0] = 0;
     next_count = 0;
     beats_total = 0;
+    words_total = 0;
     beats_seen = 0;
+    first_word_cycle = 0;
     first_beat_cycle = 0;
     last_beat_cycle = 0;
     first_beat_time = 0;
