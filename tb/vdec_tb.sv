@@ -1002,10 +1002,14 @@ module vdec_tb #(
     fork
       begin : poller
         logic [31:0] value;
+        bit reported;
+        reported = 1'b0;
         while (!poll_stop) begin
           read_register(REG_STATUS, value);
-          if ((value & ~(case_status & ERROR_FLAGS)) != 32'd0)
+          if ((value & ~(case_status & ERROR_FLAGS)) != 32'd0 && !reported) begin
             fail($sformatf("STATUS reads %08x during the decode, the case raises only %08x", value, case_status & ERROR_FLAGS));
+            reported = 1'b1;
+          end
           repeat (16) axil_step();
         end
         poll_running = 1'b0;
@@ -1016,7 +1020,8 @@ module vdec_tb #(
     wait (!poll_running);
   endtask
 
-  // Flags: STATUS must hold the case's flags plus extra, and is then cleared unless keep is set
+  // Flags: STATUS must hold the case's flags plus extra, and is then cleared
+  // unless keep is set. Wrong flags are cleared too, so the next case starts clean.
   task automatic finish_case(input logic [31:0] extra = 32'd0, input bit keep = 1'b0);
     logic [31:0] expected;
     logic [31:0] value;
@@ -1024,9 +1029,11 @@ module vdec_tb #(
 
     repeat (DRAIN_CYCLES) clk_step();
     expected = (case_status & ERROR_FLAGS) | extra;
-    expect_status(expected, "after the case");
-    if (expected != 32'd0 && !keep) begin
-      write_register(REG_STATUS, expected);
+    read_register(REG_STATUS, value);
+    if (value != expected)
+      fail($sformatf("STATUS after the case: register %03x reads %08x, expected %08x", REG_STATUS, value, expected));
+    if ((expected | value) != 32'd0 && !keep) begin
+      write_register(REG_STATUS, expected | value);
       expect_status(32'd0, "after clearing the case's flags");
     end
     read_register(REG_PICTURES, value);
