@@ -1417,7 +1417,7 @@ module vdec_tb #(
   endtask
 
   task automatic run_errors();
-    string names [8] = '{"err_marker", "err_size", "err_sign", "err_count",
+    string names [9] = '{"err_marker", "err_size", "err_sign", "err_sign_last", "err_count",
                          "err_length", "err_prclen", "err_truncated", "err_eop"};
     foreach (names[i])
       decode_case(names[i], 100, 100, base_seed, 1'b1);
@@ -1425,11 +1425,14 @@ module vdec_tb #(
 
   // One STATUS read, long after the one-cycle SIGN event
   task automatic run_event();
-    load_case("err_sign");
-    start_case(100, 100, base_seed);
-    wait_case_done();
-    repeat (2000) clk_step();
-    finish_case();
+    string names [2] = '{"err_sign", "err_sign_last"};
+    foreach (names[i]) begin
+      load_case(names[i]);
+      start_case(100, 100, base_seed);
+      wait_case_done();
+      repeat (2000) clk_step();
+      finish_case();
+    end
   endtask
 
   // One buffer bank and one other macro, at addresses below the spare words

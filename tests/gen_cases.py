@@ -92,8 +92,8 @@ def alternate(precinct, packet):
     return (precinct + packet) % 2
 
 
-def good_trailer(case):
-    source = natural_picture(64, 4, 7)
+def good_trailer(case, width=64):
+    source = natural_picture(width, 4, 7)
     params = EncodeParams(slice_height=2, count_mode=mixed_modes, significance=alternate)
     case.add(encoder.build(*source, params), source=source, lossless=True)
 
@@ -239,6 +239,15 @@ def case_err_sign():
     return case
 
 
+def case_err_sign_last():
+    case = Case("err_sign_last")
+    coded = bad_picture(width=128)
+    coded.precincts[0].packets[5].sign_words = 1
+    case.add(coded, flags=SIGN)
+    good_trailer(case, width=128)
+    return case
+
+
 def case_err_count():
     case = Case("err_count")
     coded = bad_picture(count_mode=VERTICAL)
@@ -299,6 +308,7 @@ CASES = [
     case_err_marker,
     case_err_size,
     case_err_sign,
+    case_err_sign_last,
     case_err_count,
     case_err_length,
     case_err_prclen,
