@@ -106,6 +106,8 @@ class CodedPacket:
     significance: int = 0
     extra_count_words: int = 0
     sign_words: int = 0
+    # Counts the count subpacket declares, when they differ from the data's
+    declared_counts: Optional[np.ndarray] = None
 
 
 @dataclass
@@ -205,7 +207,8 @@ def zigzag(delta):
 
 def count_bits(packet, prediction):
     """Bit strings of the count subpacket."""
-    counts = [int(count) for count in packet.counts]
+    declared = packet.counts if packet.declared_counts is None else packet.declared_counts
+    counts = [int(count) for count in declared]
     if prediction is None:
         prediction = [0] * len(counts)
     if packet.mode == VERTICAL:

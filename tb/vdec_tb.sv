@@ -1417,8 +1417,9 @@ module vdec_tb #(
   endtask
 
   task automatic run_errors();
-    string names [9] = '{"err_marker", "err_size", "err_sign", "err_sign_last", "err_count",
-                         "err_length", "err_prclen", "err_truncated", "err_eop"};
+    string names [12] = '{"err_marker", "err_size", "err_sign", "err_sign_last", "err_count",
+                          "err_count_long", "err_count_next_last", "err_count_last",
+                          "err_length", "err_prclen", "err_truncated", "err_eop"};
     foreach (names[i])
       decode_case(names[i], 100, 100, base_seed, 1'b1);
   endtask

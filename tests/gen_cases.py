@@ -104,6 +104,35 @@ def bad_picture(width=64, **settings):
     return encoder.build(*source, params)
 
 
+def flat_bands(width, height):
+    """Every coefficient zero, as bands of each component and precinct."""
+    components = []
+    for component in range(3):
+        lengths = model.band_lengths(model.component_width(width, component))
+        components.append([[np.zeros(length, dtype=np.int64) for length in lengths]
+                           for _ in range(height // 2)])
+    return components
+
+
+def long_count_picture(group, count, lead=0):
+    # A 128x4 picture of zero counts with no data, all in raw mode but packet
+    # 2 (line 0 of Cr, 17 groups) of precinct 1, which is vertical and
+    # declares count for one group. Each precinct is a slice, so every
+    # prediction is 0. A lead count in group 0, from one real coefficient,
+    # moves the long code 2 * lead bits along the subpacket.
+    width, height = 128, 4
+    components = flat_bands(width, height)
+    if lead:
+        components[2][1][0][0] = 1 << (lead - 1)
+    params = EncodeParams(slice_height=1, gains=(0,) * 24, q=0,
+                          count_mode=lambda precinct, packet: int((precinct, packet) == (1, 2)))
+    coded = encoder.build_from_bands(components, width, height, params)
+    packet = coded.precincts[1].packets[2]
+    packet.declared_counts = packet.counts.copy()
+    packet.declared_counts[group] = count
+    return coded
+
+
 # Cases
 
 def workload(name, height):
@@ -257,6 +286,31 @@ def case_err_count():
     return case
 
 
+def case_err_count_long():
+    # Count 31 in the last group, 62 ones and a zero from bit 16 (79 bits in 2 words)
+    case = Case("err_count_long")
+    case.add(long_count_picture(16, 31), flags=COUNT)
+    good_trailer(case, width=128)
+    return case
+
+
+def case_err_count_next_last():
+    # Count 16 in the last group but one, its 32 ones from bit 31
+    case = Case("err_count_next_last")
+    case.add(long_count_picture(15, 16, lead=8), flags=COUNT)
+    good_trailer(case, width=128)
+    return case
+
+
+def case_err_count_last():
+    # Count 16 in the last group, its 32 ones from bit 32, so the zero that
+    # ends the code is the first bit of the second word
+    case = Case("err_count_last")
+    case.add(long_count_picture(16, 16, lead=8), flags=COUNT)
+    good_trailer(case, width=128)
+    return case
+
+
 def case_err_length():
     case = Case("err_length")
     coded = bad_picture()
@@ -310,6 +364,9 @@ CASES = [
     case_err_sign,
     case_err_sign_last,
     case_err_count,
+    case_err_count_long,
+    case_err_count_next_last,
+    case_err_count_last,
     case_err_length,
     case_err_prclen,
     case_err_truncated,
@@ -398,13 +455,13 @@ def main():
             parser.error(f"no case {name}")
     chosen = [known[name] for name in arguments.names] or CASES
 
-    print(f"{'case':<14} {'words':>6} {'beats':>6} {'pics':>4} {'status':>6} {'done':>4}")
+    print(f"{'case':<20} {'words':>6} {'beats':>6} {'pics':>4} {'status':>6} {'done':>4}")
     for build_case in chosen:
         case = build_case()
         words, sops, result = run_model(case)
         check(case, result)
         info = write_case(arguments.out / case.name, case, words, sops, result)
-        print(f"{case.name:<14} {info[2]:>6} {info[3]:>6} {info[4]:>4} {info[5]:>#6x} {info[6]:>4}")
+        print(f"{case.name:<20} {info[2]:>6} {info[3]:>6} {info[4]:>4} {info[5]:>#6x} {info[6]:>4}")
 
 
 if __name__ == "__main__":
