@@ -1414,6 +1414,49 @@ module vdec_tb #(
     pictures_before = 0;
     wait_case_done();
     finish_case();
+
+    for (int held = 1; held < 7; held++)
+      axil_held_round(held);
+  endtask
+
+  // Picture 0 of short_run loads the size 64x2 with the AXI side up. Then
+  // the AXI side goes into reset, and the next held pictures must decode
+  // with that size and all count once it comes out.
+  task automatic axil_held_round(input int held);
+    logic [31:0] value;
+    int beats;
+
+    load_case("short_run");
+    start_case(100, 100, base_seed);
+
+    // Picture 0 alone: its 61 words outlast the few cycles start_case takes
+    source_stop <= picture_first_word[1];
+    wait_beats(picture_beats[0]);
+    repeat (DRAIN_CYCLES) clk_step();
+    read_register(REG_PICTURES, value);
+    if (int'(value[15:0]) != ((pictures_before + 1) & 16'hFFFF))
+      fail($sformatf("PICTURES reads %0d after one more picture, expected %0d", value[15:0], pictures_before + 1));
+
+    // Asserted halfway through a low phase of clk, away from both clock edges
+    clk_step();
+    #(period_ns * 0.75);
+    axil_rst_n = 1'b0;
+    repeat (10) clk_step();
+    source_stop <= picture_first_word[held + 1];
+    beats = picture_first_beat[held] + picture_beats[held];
+    while (beats_seen < beats) begin
+      clk_step();
+      if (cycle - last_progress_cycle > IDLE_LIMIT)
+        report_stuck();
+    end
+    repeat (200) clk_step();
+
+    axil_step();
+    axil_rst_n <= 1'b1;
+    repeat (DRAIN_CYCLES) clk_step();
+    expect_register(REG_PICTURES, held, $sformatf("PICTURES after %0d pictures decoded in an AXI reset", held));
+    expect_status(32'd0, "after pictures decoded in an AXI reset");
+    $display("case %s: %0d pictures decoded in an AXI reset", case_name, held);
   endtask
 
   task automatic run_errors();

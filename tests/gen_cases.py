@@ -230,6 +230,16 @@ def case_saturate():
     return case
 
 
+def case_short_run():
+    # Seven 64x2 pictures, one precinct each
+    case = Case("short_run")
+    for number in range(7):
+        source = natural_picture(64, 2, 20 + number)
+        params = EncodeParams(count_mode=number % 2, significance=number // 2 % 2)
+        case.add(encoder.build(*source, params), source=source, lossless=True)
+    return case
+
+
 def case_backpressure():
     case = Case("backpressure")
     source = natural_picture(192, 8, 10)
@@ -372,6 +382,7 @@ CASES = [
     case_err_truncated,
     case_err_eop,
     case_backpressure,
+    case_short_run,
 ]
 
 # Written only when named, and never under tests/cases: the full-height
