@@ -1010,10 +1010,14 @@ module vdec_tb #(
     fork
       begin : poller
         logic [31:0] value;
+        bit reported;
+        reported = 1'b0;
         while (!poll_stop) begin
           read_register(REG_STATUS, value);
-          if ((value & ~(case_status & ERROR_FLAGS)) != 32'd0)
+          if ((value & ~(case_status & ERROR_FLAGS)) != 32'd0 && !reported) begin
             fail($sformatf("STATUS reads %08x during the decode, the case raises only %08x", value, case_status & ERROR_FLAGS));
+            reported = 1'b1;
+          end
           repeat (16) axil_step();
         end
         poll_running = 1'b0;
@@ -1024,7 +1028,8 @@ module vdec_tb #(
     wait (!poll_running);
   endtask
 
-  // Flags: STATUS must hold the case's flags plus extra, and is then cleared unless keep is set
+  // Flags: STATUS must hold the case's flags plus extra, and is then cleared
+  // unless keep is set. Wrong flags are cleared too, so the next case starts clean.
   task automatic finish_case(input logic [31:0] extra = 32'd0, input bit keep = 1'b0);
     logic [31:0] expected;
     logic [31:0] value;
@@ -1032,9 +1037,11 @@ module vdec_tb #(
 
     repeat (DRAIN_CYCLES) clk_step();
     expected = (case_status & ERROR_FLAGS) | extra;
-    expect_status(expected, "after the case");
-    if (expected != 32'd0 && !keep) begin
-      write_register(REG_STATUS, expected);
+    read_register(REG_STATUS, value);
+    if (value != expected)
+      fail($sformatf("STATUS after the case: register %03x reads %08x, expected %08x", REG_STATUS, value, expected));
+    if ((expected | value) != 32'd0 && !keep) begin
+      write_register(REG_STATUS, expected | value);
       expect_status(32'd0, "after clearing the case's flags");
     end
     read_register(REG_PICTURES, value);
@@ -1416,22 +1423,69 @@ module vdec_tb #(
     pictures_before = 0;
     wait_case_done();
     finish_case();
+
+    for (int held = 1; held < 7; held++)
+      axil_held_round(held);
+  endtask
+
+  // Picture 0 of short_run loads the size 64x2 with the AXI side up. Then
+  // the AXI side goes into reset, and the next held pictures must decode
+  // with that size and all count once it comes out.
+  task automatic axil_held_round(input int held);
+    logic [31:0] value;
+    int beats;
+
+    load_case("short_run");
+    start_case(100, 100, base_seed);
+
+    // Picture 0 alone: its 61 words outlast the few cycles start_case takes
+    source_stop <= picture_first_word[1];
+    wait_beats(picture_beats[0]);
+    repeat (DRAIN_CYCLES) clk_step();
+    read_register(REG_PICTURES, value);
+    if (int'(value[15:0]) != ((pictures_before + 1) & 16'hFFFF))
+      fail($sformatf("PICTURES reads %0d after one more picture, expected %0d", value[15:0], pictures_before + 1));
+
+    // Asserted halfway through a low phase of clk, away from both clock edges
+    clk_step();
+    #(period_ns * 0.75);
+    axil_rst_n = 1'b0;
+    repeat (10) clk_step();
+    source_stop <= picture_first_word[held + 1];
+    beats = picture_first_beat[held] + picture_beats[held];
+    while (beats_seen < beats) begin
+      clk_step();
+      if (cycle - last_progress_cycle > IDLE_LIMIT)
+        report_stuck();
+    end
+    repeat (200) clk_step();
+
+    axil_step();
+    axil_rst_n <= 1'b1;
+    repeat (DRAIN_CYCLES) clk_step();
+    expect_register(REG_PICTURES, held, $sformatf("PICTURES after %0d pictures decoded in an AXI reset", held));
+    expect_status(32'd0, "after pictures decoded in an AXI reset");
+    $display("case %s: %0d pictures decoded in an AXI reset", case_name, held);
   endtask
 
   task automatic run_errors();
-    string names [8] = '{"err_marker", "err_size", "err_sign", "err_count",
-                         "err_length", "err_prclen", "err_truncated", "err_eop"};
+    string names [12] = '{"err_marker", "err_size", "err_sign", "err_sign_last", "err_count",
+                          "err_count_long", "err_count_next_last", "err_count_last",
+                          "err_length", "err_prclen", "err_truncated", "err_eop"};
     foreach (names[i])
       decode_case(names[i], 100, 100, base_seed, 1'b1);
   endtask
 
   // One STATUS read, long after the one-cycle SIGN event
   task automatic run_event();
-    load_case("err_sign");
-    start_case(100, 100, base_seed);
-    wait_case_done();
-    repeat (2000) clk_step();
-    finish_case();
+    string names [2] = '{"err_sign", "err_sign_last"};
+    foreach (names[i]) begin
+      load_case(names[i]);
+      start_case(100, 100, base_seed);
+      wait_case_done();
+      repeat (2000) clk_step();
+      finish_case();
+    end
   endtask
 
   // One buffer bank and one other macro, at addresses below the spare words

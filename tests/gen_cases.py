@@ -92,8 +92,8 @@ def alternate(precinct, packet):
     return (precinct + packet) % 2
 
 
-def good_trailer(case):
-    source = natural_picture(64, 4, 7)
+def good_trailer(case, width=64):
+    source = natural_picture(width, 4, 7)
     params = EncodeParams(slice_height=2, count_mode=mixed_modes, significance=alternate)
     case.add(encoder.build(*source, params), source=source, lossless=True)
 
@@ -102,6 +102,35 @@ def bad_picture(width=64, **settings):
     source = natural_picture(width, 4, 11)
     params = EncodeParams(slice_height=2, **settings)
     return encoder.build(*source, params)
+
+
+def flat_bands(width, height):
+    """Every coefficient zero, as bands of each component and precinct."""
+    components = []
+    for component in range(3):
+        lengths = model.band_lengths(model.component_width(width, component))
+        components.append([[np.zeros(length, dtype=np.int64) for length in lengths]
+                           for _ in range(height // 2)])
+    return components
+
+
+def long_count_picture(group, count, lead=0):
+    # A 128x4 picture of zero counts with no data, all in raw mode but packet
+    # 2 (line 0 of Cr, 17 groups) of precinct 1, which is vertical and
+    # declares count for one group. Each precinct is a slice, so every
+    # prediction is 0. A lead count in group 0, from one real coefficient,
+    # moves the long code 2 * lead bits along the subpacket.
+    width, height = 128, 4
+    components = flat_bands(width, height)
+    if lead:
+        components[2][1][0][0] = 1 << (lead - 1)
+    params = EncodeParams(slice_height=1, gains=(0,) * 24, q=0,
+                          count_mode=lambda precinct, packet: int((precinct, packet) == (1, 2)))
+    coded = encoder.build_from_bands(components, width, height, params)
+    packet = coded.precincts[1].packets[2]
+    packet.declared_counts = packet.counts.copy()
+    packet.declared_counts[group] = count
+    return coded
 
 
 # Cases
@@ -201,6 +230,16 @@ def case_saturate():
     return case
 
 
+def case_short_run():
+    # Seven 64x2 pictures, one precinct each
+    case = Case("short_run")
+    for number in range(7):
+        source = natural_picture(64, 2, 20 + number)
+        params = EncodeParams(count_mode=number % 2, significance=number // 2 % 2)
+        case.add(encoder.build(*source, params), source=source, lossless=True)
+    return case
+
+
 def case_backpressure():
     case = Case("backpressure")
     source = natural_picture(192, 8, 10)
@@ -239,12 +278,46 @@ def case_err_sign():
     return case
 
 
+def case_err_sign_last():
+    case = Case("err_sign_last")
+    coded = bad_picture(width=128)
+    coded.precincts[0].packets[5].sign_words = 1
+    case.add(coded, flags=SIGN)
+    good_trailer(case, width=128)
+    return case
+
+
 def case_err_count():
     case = Case("err_count")
     coded = bad_picture(count_mode=VERTICAL)
     coded.precincts[1].packets[0].counts[2] = 16
     case.add(coded, flags=COUNT)
     good_trailer(case)
+    return case
+
+
+def case_err_count_long():
+    # Count 31 in the last group, 62 ones and a zero from bit 16 (79 bits in 2 words)
+    case = Case("err_count_long")
+    case.add(long_count_picture(16, 31), flags=COUNT)
+    good_trailer(case, width=128)
+    return case
+
+
+def case_err_count_next_last():
+    # Count 16 in the last group but one, its 32 ones from bit 31
+    case = Case("err_count_next_last")
+    case.add(long_count_picture(15, 16, lead=8), flags=COUNT)
+    good_trailer(case, width=128)
+    return case
+
+
+def case_err_count_last():
+    # Count 16 in the last group, its 32 ones from bit 32, so the zero that
+    # ends the code is the first bit of the second word
+    case = Case("err_count_last")
+    case.add(long_count_picture(16, 16, lead=8), flags=COUNT)
+    good_trailer(case, width=128)
     return case
 
 
@@ -299,12 +372,17 @@ CASES = [
     case_err_marker,
     case_err_size,
     case_err_sign,
+    case_err_sign_last,
     case_err_count,
+    case_err_count_long,
+    case_err_count_next_last,
+    case_err_count_last,
     case_err_length,
     case_err_prclen,
     case_err_truncated,
     case_err_eop,
     case_backpressure,
+    case_short_run,
 ]
 
 # Written only when named, and never under tests/cases: the full-height
@@ -388,13 +466,13 @@ def main():
             parser.error(f"no case {name}")
     chosen = [known[name] for name in arguments.names] or CASES
 
-    print(f"{'case':<14} {'words':>6} {'beats':>6} {'pics':>4} {'status':>6} {'done':>4}")
+    print(f"{'case':<20} {'words':>6} {'beats':>6} {'pics':>4} {'status':>6} {'done':>4}")
     for build_case in chosen:
         case = build_case()
         words, sops, result = run_model(case)
         check(case, result)
         info = write_case(arguments.out / case.name, case, words, sops, result)
-        print(f"{case.name:<14} {info[2]:>6} {info[3]:>6} {info[4]:>4} {info[5]:>#6x} {info[6]:>4}")
+        print(f"{case.name:<20} {info[2]:>6} {info[3]:>6} {info[4]:>4} {info[5]:>#6x} {info[6]:>4}")
 
 
 if __name__ == "__main__":
