@@ -7,7 +7,7 @@ LAYOUT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 LAYOUT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 LAYOUT_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-.PHONY: flat-timing flat-timing-early flat-timing-bad flat-timing-bad-period flat-timing-bad-spef
+.PHONY: flat-timing flat-timing-early flat-timing-bad flat-timing-bad-period flat-timing-bad-spef flat-timing-bad-hold
 .PHONY: hold-area hold-area-bad outline outline-bad
 
 # Flat timing, on each level's netlist and nominal extraction as the
@@ -27,11 +27,16 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_JOBS ?= 4
 FLAT_PARASITICS ?= extracted
+# Modes, SDCs and clock margins come from the sign-off configuration of each
+# level (signoff/vdec_top_b.toml and vdec_idwt_b.toml for the B stepping)
+FLAT_CONFIG ?= signoff/vdec_top.toml
+FLAT_IDWT_CONFIG ?= signoff/vdec_idwt.toml
 flat_timing = $(LAYOUT_PYTHON) $(LAYOUT_SCRIPTS)/flat_timing/run_timing.py --root $(ROOT) \
+  --config $(FLAT_CONFIG) --idwt-config $(FLAT_IDWT_CONFIG) \
   --top-netlist $(FLAT_TOP_NETLIST) --idwt-netlist $(FLAT_IDWT_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
   --idwt-views $(FLAT_IDWT_VIEWS) --scopes "$(FLAT_SCOPES)" --jobs $(FLAT_JOBS) --parasitics "$(FLAT_PARASITICS)"
 
-# The B stepping's run adds its own constraints (FLAT_EXTRA_SDC)
+# Constraints beyond the configuration's (FLAT_EXTRA_SDC)
 FLAT_EXTRA_SDC ?=
 flat-timing:
 	$(flat_timing) --idwt-spef $(FLAT_IDWT_SPEF) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --work $(LAYOUT_WORK)/flat_timing \
@@ -57,13 +62,14 @@ flat-timing-early:
 	  --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --jobs $(FLAT_JOBS) \
 	  --parasitics "estimated from placement" --work $(LAYOUT_WORK)/flat_timing_early
 
-# Failure runs: clk at 4 ns, and the partition's SPEF missing. Each passes
-# only when the check fails for that reason. FLAT_SCOPES=idwt and the early
-# views in the variables above run them before the final databases exist.
+# Failure runs: clk at 4 ns, the partition's SPEF missing, and the hold
+# uncertainty raised past the worst hold slack. Each passes only when the
+# check fails for that reason. FLAT_SCOPES=idwt and the early views in the
+# variables above run them before the final databases exist.
 FLAT_BAD_MODES ?= func
 # The fast corner has the most setup room, so a failure there comes from the clock
 FLAT_BAD_CORNERS ?= fast
-flat-timing-bad: flat-timing-bad-period flat-timing-bad-spef
+flat-timing-bad: flat-timing-bad-period flat-timing-bad-spef flat-timing-bad-hold
 
 flat-timing-bad-period:
 	if $(flat_timing) --idwt-spef $(FLAT_IDWT_SPEF) --modes "$(FLAT_BAD_MODES)" --corners "$(FLAT_BAD_CORNERS)" \
@@ -82,6 +88,30 @@ flat-timing-bad-spef:
 	  grep -q '^FAIL .*loaded nets without parasitics' $(LAYOUT_WORK)/flat_timing_bad_spef/summary.txt; then \
 	  echo "flat-timing-bad-spef: the check failed on the missing SPEF and its bare nets, as it should"; \
 	else echo "flat-timing-bad-spef: the check failed, but not on the missing SPEF"; exit 1; fi
+
+# The hold run starts from the worst hold slack that make flat-timing found
+# at FLAT_BAD_MODES and FLAT_BAD_CORNERS, and raises every clock's hold
+# uncertainty by that slack and 50 ps more, on the same inputs. Hold slack
+# falls by exactly the added uncertainty, so that path must fail by 50 ps.
+# A passing run, or a worst hold slack that did not fall by the whole raise,
+# shows that the configuration's hold margin is not what the sessions apply.
+FLAT_BAD_HOLD_EXCESS ?= 0.05
+flat_bad_hold_work = $(LAYOUT_WORK)/flat_timing_bad_hold
+flat_hold_worst = awk '$$1 == "hold_worst" && (!found++ || $$2 + 0 < worst) { worst = $$2 + 0 } END { if (found) print worst }' \
+  $(LAYOUT_WORK)/$(1)/*_$(firstword $(FLAT_BAD_MODES))_$(firstword $(FLAT_BAD_CORNERS))/results.txt 2>/dev/null
+flat-timing-bad-hold:
+	slack=$$($(call flat_hold_worst,flat_timing)); \
+	[ -n "$$slack" ] || { echo "flat-timing-bad-hold: no hold slack in $(LAYOUT_WORK)/flat_timing, run make flat-timing first"; exit 1; }; \
+	raise=$$(awk -v slack=$$slack 'BEGIN { printf "%.3f", (slack > 0 ? slack : 0) + $(FLAT_BAD_HOLD_EXCESS) }'); \
+	echo "flat-timing-bad-hold: worst hold slack $$slack ns, hold uncertainty raised by $$raise ns"; \
+	if $(flat_timing) --idwt-spef $(FLAT_IDWT_SPEF) --modes "$(firstword $(FLAT_BAD_MODES))" --corners "$(firstword $(FLAT_BAD_CORNERS))" \
+	  $(foreach sdc,$(FLAT_EXTRA_SDC),--extra-sdc $(sdc)) --add-hold-uncertainty $$raise --work $(flat_bad_hold_work); then \
+	  echo "flat-timing-bad-hold: the check passed with the hold uncertainty $$raise ns above the configuration's"; exit 1; fi; \
+	after=$$($(call flat_hold_worst,flat_timing_bad_hold)); \
+	if grep -q '^FAIL .*: hold: ' $(flat_bad_hold_work)/summary.txt && grep -q "^margins of .*, hold raised by $$raise ns" $(flat_bad_hold_work)/summary.txt && \
+	  awk -v before=$$slack -v after=$$after -v raise=$$raise 'BEGIN { exit !(after != "" && after <= before - raise + 0.002) }'; then \
+	  echo "flat-timing-bad-hold: the check failed on hold, worst slack $$slack ns became $$after ns, as it should"; \
+	else echo "flat-timing-bad-hold: the check failed, but not on the raised hold margin (worst hold slack $$slack ns, now $${after:-none})"; exit 1; fi
 
 # Hold-repair area
 HOLD_ODBS ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.odb $(LAYOUT_FLOW)/vdec_idwt/results/6_final.odb

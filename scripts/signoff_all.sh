@@ -72,10 +72,12 @@ step outline-bad make outline-bad
 # The same own checks on the B stepping's layouts, and the ECO's cells
 B=build/flow
 b_work=LAYOUT_WORK=build/layout_checks_b
-step flat-timing-b make flat-timing $b_work FLAT_EXTRA_SDC=sdc/vdec_top_b.sdc \
-  FLAT_TOP_NETLIST=$out/top_b/layout/final.v FLAT_IDWT_NETLIST=$out/idwt_b/layout/final.v \
-  FLAT_TOP_SPEF=$out/top_b/parasitics/typ_1p20V_25C.spef FLAT_IDWT_SPEF=$out/idwt_b/parasitics/typ_1p20V_25C.spef \
-  FLAT_IDWT_VIEWS=$B/vdec_idwt_b/results
+flat_b=(FLAT_CONFIG=signoff/vdec_top_b.toml FLAT_IDWT_CONFIG=signoff/vdec_idwt_b.toml
+  FLAT_TOP_NETLIST=$out/top_b/layout/final.v FLAT_IDWT_NETLIST=$out/idwt_b/layout/final.v
+  FLAT_TOP_SPEF=$out/top_b/parasitics/typ_1p20V_25C.spef FLAT_IDWT_SPEF=$out/idwt_b/parasitics/typ_1p20V_25C.spef
+  FLAT_IDWT_VIEWS=$B/vdec_idwt_b/results)
+step flat-timing-b make flat-timing $b_work "${flat_b[@]}"
+step flat-timing-b-bad make flat-timing-bad-hold $b_work "${flat_b[@]}"
 step scan-shift-b make scan-shift SIM_WORK=build/sim_checks_b \
   SCAN_TOP_ODB=$B/vdec_top_b/results/6_final.odb SCAN_IDWT_ODB=$B/vdec_idwt_b/results/6_final.odb
 step hold-area-b make hold-area $b_work \

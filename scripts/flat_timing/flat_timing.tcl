@@ -21,6 +21,7 @@ record scope $::env(TIMING_SCOPE)
 record mode $::env(TIMING_MODE)
 record corner $::env(TIMING_CORNER)
 record parasitics $::env(TIMING_PARASITICS)
+record config $::env(TIMING_CONFIG)
 
 # Netlists
 foreach lib $::env(TIMING_LIBS) {
@@ -108,6 +109,7 @@ set derate $::env(TIMING_DERATE)
 set_timing_derate -early -cell_delay -net_delay [expr {1.0 - $derate}]
 set_timing_derate -late -cell_delay -net_delay [expr {1.0 + $derate}]
 set clocks {}
+set margins {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set bound 0
@@ -123,6 +125,7 @@ foreach clock [all_clocks] {
   }
   set_clock_uncertainty -hold $hold $clock
   set_clock_uncertainty -setup $setup $clock
+  lappend margins [format "%s hold %.3f setup %.3f" $name $hold $setup]
   set actual [get_property $clock period]
   lappend clocks [format "%s %.3f" $name $actual]
   if {$actual > $period + 1e-4} {
@@ -130,6 +133,7 @@ foreach clock [all_clocks] {
   }
 }
 record clocks [join $clocks ", "]
+record margins [join $margins ", "]
 
 # Nets without parasitics
 # The report lists every driver without parasitics, also those that drive

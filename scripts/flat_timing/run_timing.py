@@ -18,7 +18,7 @@ SRAM_CORNER = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
 # The extraction rules are nominal; sign-off reads each corner's SPEF with this capacitance unit
 CAP_SCALE = {"slow": 1.12, "fast": 0.88}
 PARTITION = "u_idwt"
-REQUIRED = ["scope", "mode", "corner", "parasitics", "open_partition_inputs", "clocks", "bare_nets",
+REQUIRED = ["scope", "mode", "corner", "parasitics", "open_partition_inputs", "clocks", "margins", "bare_nets",
             "partial_nets", "unconstrained", "setup_worst", "setup_tns", "setup_failing", "setup_path",
             "hold_worst", "hold_tns", "hold_failing", "hold_path", "failures", "end"]
 NUMBERS = ["open_partition_inputs", "bare_nets", "partial_nets", "unconstrained", "setup_worst", "setup_tns",
@@ -35,6 +35,11 @@ def arguments():
     parser.add_argument("--idwt-spef", type=Path, required=True)
     parser.add_argument("--idwt-views", type=Path, required=True,
                         help="folder of vdec_idwt_CORNER.lib, for the top timed alone")
+    parser.add_argument("--config", type=Path, default=Path("signoff/vdec_top.toml"),
+                        help="sign-off configuration of the top, whose modes and clock entries are timed "
+                             "(signoff/vdec_top_b.toml for the B stepping)")
+    parser.add_argument("--idwt-config", type=Path, default=Path("signoff/vdec_idwt.toml"),
+                        help="the same for the partition timed alone")
     parser.add_argument("--scopes", default="flat",
                         help="flat, top, idwt, or auto: flat when the partition's ports match the top's instance")
     parser.add_argument("--modes", default="func shift")
@@ -42,9 +47,16 @@ def arguments():
     parser.add_argument("--parasitics", default="extracted")
     parser.add_argument("--extra-sdc", type=Path, action="append", default=[])
     parser.add_argument("--derate", type=float, default=0.05)
+    parser.add_argument("--add-hold-uncertainty", type=float, default=0.0, metavar="NS",
+                        help="raise every clock's hold uncertainty by NS over the configuration's, for the failure run")
+    parser.add_argument("--dry-run", action="store_true",
+                        help="list each session's SDCs and margins and run nothing")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for one session")
-    return parser.parse_args()
+    args = parser.parse_args()
+    if args.add_hold_uncertainty < 0:
+        parser.error("--add-hold-uncertainty may only raise the hold uncertainty")
+    return args
 
 
 # Ports of the partition against the top's instance of it
@@ -77,25 +89,29 @@ def compare_ports(top_netlist, idwt_netlist):
     return open_inputs, unknown
 
 
-# Limits of each mode's clocks, in the order of the sign-off configuration and
-# then of the file it includes
-def sign_off_clocks(root, name):
+# Clock entries and mode SDCs of a sign-off configuration. The clock entries
+# keep the order of the configuration and then of the files it includes,
+# since the first entry that matches a clock binds it.
+def sign_off_config(root, name):
     config = tomllib.loads((root / name).read_text())
-    clocks = config.get("timing", {}).get("clock", [])
+    clocks = list(config.get("timing", {}).get("clock", []))
+    modes = {mode["name"]: mode.get("sdc", []) for mode in config.get("mode", [])}
     # A configuration includes one file or a list of them
     included = config.get("include", [])
-    for name in [included] if isinstance(included, str) else included:
-        clocks += sign_off_clocks(root, name)
-    return clocks
+    for include in [included] if isinstance(included, str) else included:
+        more_clocks, more_modes = sign_off_config(root, include)
+        clocks += more_clocks
+        modes = more_modes | modes
+    return clocks, modes
 
 
-def clock_limits(clocks, mode):
+def clock_limits(clocks, mode, added_hold):
     entries = []
     for clock in clocks:
         if "modes" in clock and mode not in clock["modes"]:
             continue
         hold, setup = clock["uncertainty_ns"]
-        entries += [clock["name"], str(clock["period_ns"]), str(hold), str(setup)]
+        entries += [clock["name"], str(clock["period_ns"]), f"{hold + added_hold:.4g}", str(setup)]
     return entries
 
 
@@ -118,12 +134,15 @@ def session_settings(args, scope, mode, corner):
     else:
         netlists = [args.idwt_netlist]
         spefs = ["", args.idwt_spef]
-    clocks = sign_off_clocks(args.root, f"signoff/{level}.toml")
-    sdcs = [args.root / f"sdc/{level}.{mode}.sdc"] + [path.resolve() for path in args.extra_sdc]
+    config = args.idwt_config if scope == "idwt" else args.config
+    clocks, modes = sign_off_config(args.root, config)
+    sdcs = [args.root / sdc for sdc in modes.get(mode, [])] + [path.resolve() for path in args.extra_sdc]
     missing = [str(path) for path in libs + netlists + sdcs if not Path(path).is_file()]
-    limits = clock_limits(clocks, mode)
+    if mode not in modes:
+        missing.append(f"mode {mode} in {config}")
+    limits = clock_limits(clocks, mode, args.add_hold_uncertainty)
     if not limits:
-        missing.append(f"clock entries for mode {mode} in signoff/{level}.toml")
+        missing.append(f"clock entries for mode {mode} in {config}")
     return missing, {
         "TIMING_SCOPE": scope,
         "TIMING_MODE": mode,
@@ -134,6 +153,7 @@ def session_settings(args, scope, mode, corner):
         "TIMING_NETLISTS": tcl_list(netlists),
         "TIMING_SPEFS": tcl_list(spefs),
         "TIMING_CAP_SCALE": str(CAP_SCALE[corner]),
+        "TIMING_CONFIG": str(config),
         "TIMING_SDCS": tcl_list(sdcs),
         "TIMING_ROOT": str(args.root),
         "TIMING_CLOCK_LIMITS": tcl_list(limits),
@@ -197,6 +217,22 @@ def parse_session(out, log, code, seconds):
     return figures
 
 
+def margin_table(args, scopes, modes):
+    lines = []
+    configs = sorted({args.idwt_config if scope == "idwt" else args.config for scope in scopes}, key=str)
+    for config in configs:
+        clocks, sdcs = sign_off_config(args.root, config)
+        lines.append(f"margins of {config}" + (f", hold raised by {args.add_hold_uncertainty:.3f} ns"
+                                               if args.add_hold_uncertainty else ""))
+        lines.append(f"  {'mode':<6} {'clock':<9} {'period ns':>9} {'hold ns':>9} {'setup ns':>9}  SDCs")
+        for mode in modes:
+            limits = clock_limits(clocks, mode, args.add_hold_uncertainty)
+            files = " ".join(sdcs.get(mode, ["none"]) + [str(path) for path in args.extra_sdc])
+            for name, period, hold, setup in zip(*[iter(limits)] * 4):
+                lines.append(f"  {mode:<6} {name:<9} {float(period):9.3f} {float(hold):9.3f} {float(setup):9.3f}  {files}")
+    return lines
+
+
 def number(figures, key, form):
     value = figures.get(key)
     return form.format(value) if isinstance(value, float) else "?"
@@ -214,6 +250,11 @@ def main():
 
     failures = []
     scopes = args.scopes.split()
+    if args.dry_run:
+        requested = ["flat", "idwt"] if args.scopes == "auto" else scopes
+        for line in margin_table(args, requested, args.modes.split()):
+            print(line)
+        return 0
     if args.scopes in ("auto", "flat"):
         missing = [str(path) for path in (args.top_netlist, args.idwt_netlist) if not path.is_file()]
         if missing:
@@ -232,6 +273,9 @@ def main():
             else:
                 say(f"ports match: the partition netlist fits the top's instance {PARTITION}")
                 scopes = ["flat"]
+
+    for line in margin_table(args, scopes, args.modes.split()):
+        say(line)
 
     parasitics = args.parasitics
     if parasitics != "extracted":
@@ -264,6 +308,7 @@ def main():
     for name, figures, _ in results:
         if figures:
             say(f"{name}: clocks {figures.get('clocks', '?')}")
+            say(f"  margins {figures.get('margins', '?')}")
             say(f"  setup {figures.get('setup_path', '?')}")
             say(f"  hold  {figures.get('hold_path', '?')}")
             for spef in figures["spef_read"]:
