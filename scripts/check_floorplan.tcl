@@ -72,6 +72,34 @@ if {[info exists ::env(CHECK_BREAK)] && $::env(CHECK_BREAK)} {
   puts "note the database was spoilt on purpose"
 }
 
+# CHECK_MIRROR_PIN names one pin whose shapes are mirrored in memory to the
+# opposite edge (bist_en from the north edge to the south), to show that the
+# edge check fails on that pin alone
+if {[info exists ::env(CHECK_MIRROR_PIN)] && $::env(CHECK_MIRROR_PIN) ne ""} {
+  set bterm [$block findBTerm $::env(CHECK_MIRROR_PIN)]
+  if {$bterm eq "NULL"} {
+    puts "Error: no pin $::env(CHECK_MIRROR_PIN) to mirror"
+    exit 1
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      set low_x [$box xMin]
+      set low_y [$box yMin]
+      set high_x [$box xMax]
+      set high_y [$box yMax]
+      if {$low_y == [$die yMin] || $high_y == [$die yMax]} {
+        lassign [list [expr {[$die yMin] + [$die yMax] - $high_y}] [expr {[$die yMin] + [$die yMax] - $low_y}]] low_y high_y
+      } else {
+        lassign [list [expr {[$die xMin] + [$die xMax] - $high_x}] [expr {[$die xMin] + [$die xMax] - $low_x}]] low_x high_x
+      }
+      odb::dbBox_destroy $box
+      odb::dbBox_create $pin $layer $low_x $low_y $high_x $high_y
+    }
+  }
+  puts "note pin $::env(CHECK_MIRROR_PIN) was mirrored to the opposite edge on purpose"
+}
+
 # Outline
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
@@ -315,7 +343,9 @@ if {$high_shapes} {
 }
 
 # Scan chains
-# Each chain is traced from its scan_in port, through any repair buffers.
+# Each chain is traced from its scan_in port, through any repair buffers
+# and the delay cells of hold repair, which a routed database has on some
+# scan inputs.
 proc next_load {net {depth 0}} {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -327,12 +357,12 @@ proc next_load {net {depth 0}} {
     if {[regexp {^scan_in\[(\d+)\]$} $pin -> port]} {
       return [list block $inst [$inst findITerm "scan_out\[$port\]"]]
     }
-    if {$pin eq "A" && [string match {*buf*} $master]} { lappend buffers [$inst findITerm X] }
+    if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} { lappend buffers [$inst findITerm X] }
   }
   foreach bterm [$net getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} { return [list port $bterm NULL] }
   }
-  if {$depth < 8} {
+  if {$depth < 16} {
     foreach output $buffers {
       if {[$output getNet] eq "NULL"} continue
       set found [next_load [$output getNet] [expr {$depth + 1}]]
