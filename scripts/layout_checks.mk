@@ -1,4 +1,4 @@
-# Layout checks of both levels: flat timing, hold-repair area, outline figures
+# Layout checks of both levels: flat timing, hold-repair area, outline figures, the top's floorplan
 LAYOUT_WORK ?= $(ROOT)/build/layout_checks
 LAYOUT_FLOW ?= $(ROOT)/build/flow
 LAYOUT_SCRIPTS = $(ROOT)/scripts
@@ -142,16 +142,22 @@ hold-area-bad:
 	  echo "hold-area-bad: the check failed the copy with extra hold buffers, as it should"; \
 	else cat $(LAYOUT_WORK)/hold_area/bad.log; echo "hold-area-bad: the check failed, but not on the hold area"; exit 1; fi
 
-# Outline figures of the final top, through the floorplan check
+# Floorplan and scan check of the top (scripts/check_floorplan.tcl) on any
+# database of its own and the reports and partition views it was built from.
+# Every folder is made absolute, since the flow's make runs in FLOW_HOME and
+# make signoff names B's folders from the repository root.
+floorplan_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/vdec_top/config.mk NUM_CORES=1 \
+  IDWT_DIR=$(abspath $(3)) WORK_HOME=$(abspath $(LAYOUT_WORK)/$(4)) RESULTS_DIR=$(abspath $(dir $(1))) \
+  REPORTS_DIR=$(abspath $(2)) LOG_DIR=$(abspath $(LAYOUT_WORK)/$(4)) OBJECTS_DIR=$(abspath $(LAYOUT_WORK)/$(4)/objects) \
+  run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/check_floorplan.tcl CHECK_STAGE=$(basename $(notdir $(1)))
+
+# Outline figures of the final top
 OUTLINE_ODB ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.odb
 OUTLINE_REPORTS ?= $(LAYOUT_FLOW)/vdec_top/reports
 OUTLINE_IDWT_VIEWS ?= $(LAYOUT_FLOW)/vdec_idwt/results
 # Aspect 1.14 and about 71% flat utilization, outside both limits
 OUTLINE_BAD_CORE ?= 2400 2105.46
-outline_check = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/vdec_top/config.mk NUM_CORES=1 \
-  IDWT_DIR=$(OUTLINE_IDWT_VIEWS) WORK_HOME=$(LAYOUT_WORK)/outline RESULTS_DIR=$(dir $(OUTLINE_ODB)) \
-  REPORTS_DIR=$(OUTLINE_REPORTS) LOG_DIR=$(LAYOUT_WORK)/outline OBJECTS_DIR=$(LAYOUT_WORK)/outline/objects \
-  run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/check_floorplan.tcl CHECK_STAGE=$(basename $(notdir $(OUTLINE_ODB))) CHECK_ONLY=outline
+outline_check = $(call floorplan_run,$(OUTLINE_ODB),$(OUTLINE_REPORTS),$(OUTLINE_IDWT_VIEWS),outline) CHECK_ONLY=outline
 
 outline:
 	mkdir -p $(LAYOUT_WORK)/outline
@@ -166,6 +172,35 @@ outline-bad:
 	if grep -q -E '^FAIL (core aspect|flat utilization)' $(LAYOUT_WORK)/outline_bad.log; then \
 	  echo "outline-bad: the check failed the $(OUTLINE_BAD_CORE) um core on its figures, as it should"; \
 	else echo "outline-bad: the check failed, but not on the outline figures"; exit 1; fi
+
+# The whole check on the top: A after global placement, where the chains
+# are first stitched, and B on its final database. B keeps A's synthesis,
+# so its flat utilization reads A's reports.
+FLOORPLAN_ODB ?= $(LAYOUT_FLOW)/vdec_top/results/3_3_place_gp.odb
+FLOORPLAN_REPORTS ?= $(LAYOUT_FLOW)/vdec_top/reports
+FLOORPLAN_IDWT_VIEWS ?= $(LAYOUT_FLOW)/vdec_idwt/results
+# The spoilt run mirrors this pin to the opposite edge
+FLOORPLAN_BAD_PIN ?= bist_en
+floorplan_top = $(call floorplan_run,$(FLOORPLAN_ODB),$(FLOORPLAN_REPORTS),$(FLOORPLAN_IDWT_VIEWS),floorplan)
+
+.PHONY: floorplan-top floorplan-top-bad
+floorplan-top:
+	mkdir -p $(LAYOUT_WORK)/floorplan
+	$(floorplan_top) RUN_LOG_NAME_STEM=check > $(LAYOUT_WORK)/floorplan.log 2>&1 || \
+	  { grep -E '^(ok|FAIL|note|floorplan check|Error|\[ERROR)' $(LAYOUT_WORK)/floorplan.log; exit 1; }
+	grep -E '^(ok|FAIL|floorplan check)' $(LAYOUT_WORK)/floorplan.log
+
+floorplan-top-bad:
+	mkdir -p $(LAYOUT_WORK)/floorplan
+	if $(floorplan_top) RUN_LOG_NAME_STEM=check_bad CHECK_MIRROR_PIN=$(FLOORPLAN_BAD_PIN) > $(LAYOUT_WORK)/floorplan_bad.log 2>&1; then \
+	  grep -E '^(ok|FAIL|note|floorplan check)' $(LAYOUT_WORK)/floorplan_bad.log; \
+	  echo "floorplan-top-bad: the check passed with $(FLOORPLAN_BAD_PIN) on the opposite edge"; exit 1; fi
+	grep -E '^(ok|FAIL|note|floorplan check|Error|\[ERROR)' $(LAYOUT_WORK)/floorplan_bad.log
+	if grep -q '^note pin $(FLOORPLAN_BAD_PIN) was mirrored' $(LAYOUT_WORK)/floorplan_bad.log && \
+	  grep -q '^FAIL pin $(FLOORPLAN_BAD_PIN) is not on the [a-z]* edge$$' $(LAYOUT_WORK)/floorplan_bad.log && \
+	  ! grep '^FAIL pin ' $(LAYOUT_WORK)/floorplan_bad.log | grep -v -q '^FAIL pin $(FLOORPLAN_BAD_PIN) '; then \
+	  echo "floorplan-top-bad: the check failed on $(FLOORPLAN_BAD_PIN) off its edge, as it should"; \
+	else echo "floorplan-top-bad: the check failed, but not on $(FLOORPLAN_BAD_PIN) alone"; exit 1; fi
 
 # Cells that the B stepping's ECO added at both levels together, and the
 # cells it moved at each level, from A's and B's final databases

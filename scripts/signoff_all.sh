@@ -68,6 +68,8 @@ step hold-area make hold-area
 step hold-area-bad make hold-area-bad
 step outline make outline
 step outline-bad make outline-bad
+step floorplan make floorplan-top
+step floorplan-bad make floorplan-top-bad
 
 # The same own checks on the B stepping's layouts, and the ECO's cells
 B=build/flow
@@ -85,6 +87,11 @@ step hold-area-b make hold-area $b_work \
 # The outline's flat utilization counts A's synthesis, which B keeps
 step outline-b make outline $b_work OUTLINE_ODB=$B/vdec_top_b/results/6_final.odb \
   OUTLINE_REPORTS=$B/vdec_top/reports OUTLINE_IDWT_VIEWS=$B/vdec_idwt_b/results
+floorplan_b=(FLOORPLAN_ODB=$B/vdec_top_b/results/6_final.odb FLOORPLAN_REPORTS=$B/vdec_top/reports
+  FLOORPLAN_IDWT_VIEWS=$B/vdec_idwt_b/results)
+step floorplan-b make floorplan-top $b_work "${floorplan_b[@]}"
+# B's spoilt copy takes a codestream pin off the west edge
+step floorplan-b-bad make floorplan-top-bad $b_work "${floorplan_b[@]}" FLOORPLAN_BAD_PIN=cs_valid
 step eco-cells make eco-cells
 step eco-cells-bad make eco-cells-bad
 
