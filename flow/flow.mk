@@ -395,10 +395,15 @@ floorplan-check:
 	$(call check,vdec_idwt,3_4_place_resized)
 	$(call check,vdec_top,3_3_place_gp)
 
-# The same check on a deliberately spoilt copy must fail
+# The same check on a deliberately spoilt copy must fail, and on each of
+# the three faults put in
+check_bad_log = $(FLOW_WORK)/vdec_idwt/logs/check_bad.log
 floorplan-check-bad:
-	if $(call check,vdec_idwt,3_4_place_resized,_bad) CHECK_BREAK=1; then echo "check passed a spoilt database"; exit 1; \
-	else echo "check failed the spoilt database, as it should"; fi
+	if $(call check,vdec_idwt,3_4_place_resized,_bad) CHECK_BREAK=1; then echo "check passed a spoilt database"; exit 1; fi
+	if grep -q '^FAIL .* is R180, ' $(check_bad_log) && grep -q '^FAIL pin .* is not on the ' $(check_bad_log) && \
+	  grep -q -E '^FAIL (chain .* does not reach|.* scan flops are on no chain)' $(check_bad_log); then \
+	  echo "check failed the spoilt database on the macro, the pin and the chain, as it should"; \
+	else echo "check failed the spoilt database, but not on all three faults"; exit 1; fi
 
 # Cells, flops and area by unit from both levels' synthesis, for the
 # specification's size table
