@@ -1,4 +1,4 @@
-# Layout checks of both levels: flat timing, hold-repair area, outline figures
+# Layout checks of both levels: flat timing, hold-repair area, outline figures, the top's floorplan
 LAYOUT_WORK ?= $(ROOT)/build/layout_checks
 LAYOUT_FLOW ?= $(ROOT)/build/flow
 LAYOUT_SCRIPTS = $(ROOT)/scripts
@@ -7,7 +7,7 @@ LAYOUT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 LAYOUT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 LAYOUT_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-.PHONY: flat-timing flat-timing-early flat-timing-bad flat-timing-bad-period flat-timing-bad-spef
+.PHONY: flat-timing flat-timing-early flat-timing-bad flat-timing-bad-period flat-timing-bad-spef flat-timing-bad-hold
 .PHONY: hold-area hold-area-bad outline outline-bad
 
 # Flat timing, on each level's netlist and nominal extraction as the
@@ -27,11 +27,16 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_JOBS ?= 4
 FLAT_PARASITICS ?= extracted
+# Modes, SDCs and clock margins come from the sign-off configuration of each
+# level (signoff/vdec_top_b.toml and vdec_idwt_b.toml for the B stepping)
+FLAT_CONFIG ?= signoff/vdec_top.toml
+FLAT_IDWT_CONFIG ?= signoff/vdec_idwt.toml
 flat_timing = $(LAYOUT_PYTHON) $(LAYOUT_SCRIPTS)/flat_timing/run_timing.py --root $(ROOT) \
+  --config $(FLAT_CONFIG) --idwt-config $(FLAT_IDWT_CONFIG) \
   --top-netlist $(FLAT_TOP_NETLIST) --idwt-netlist $(FLAT_IDWT_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
   --idwt-views $(FLAT_IDWT_VIEWS) --scopes "$(FLAT_SCOPES)" --jobs $(FLAT_JOBS) --parasitics "$(FLAT_PARASITICS)"
 
-# The B stepping's run adds its own constraints (FLAT_EXTRA_SDC)
+# Constraints beyond the configuration's (FLAT_EXTRA_SDC)
 FLAT_EXTRA_SDC ?=
 flat-timing:
 	$(flat_timing) --idwt-spef $(FLAT_IDWT_SPEF) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --work $(LAYOUT_WORK)/flat_timing \
@@ -57,13 +62,14 @@ flat-timing-early:
 	  --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" --jobs $(FLAT_JOBS) \
 	  --parasitics "estimated from placement" --work $(LAYOUT_WORK)/flat_timing_early
 
-# Failure runs: clk at 4 ns, and the partition's SPEF missing. Each passes
-# only when the check fails for that reason. FLAT_SCOPES=idwt and the early
-# views in the variables above run them before the final databases exist.
+# Failure runs: clk at 4 ns, the partition's SPEF missing, and the hold
+# uncertainty raised past the worst hold slack. Each passes only when the
+# check fails for that reason. FLAT_SCOPES=idwt and the early views in the
+# variables above run them before the final databases exist.
 FLAT_BAD_MODES ?= func
 # The fast corner has the most setup room, so a failure there comes from the clock
 FLAT_BAD_CORNERS ?= fast
-flat-timing-bad: flat-timing-bad-period flat-timing-bad-spef
+flat-timing-bad: flat-timing-bad-period flat-timing-bad-spef flat-timing-bad-hold
 
 flat-timing-bad-period:
 	if $(flat_timing) --idwt-spef $(FLAT_IDWT_SPEF) --modes "$(FLAT_BAD_MODES)" --corners "$(FLAT_BAD_CORNERS)" \
@@ -82,6 +88,30 @@ flat-timing-bad-spef:
 	  grep -q '^FAIL .*loaded nets without parasitics' $(LAYOUT_WORK)/flat_timing_bad_spef/summary.txt; then \
 	  echo "flat-timing-bad-spef: the check failed on the missing SPEF and its bare nets, as it should"; \
 	else echo "flat-timing-bad-spef: the check failed, but not on the missing SPEF"; exit 1; fi
+
+# The hold run starts from the worst hold slack that make flat-timing found
+# at FLAT_BAD_MODES and FLAT_BAD_CORNERS, and raises every clock's hold
+# uncertainty by that slack and 50 ps more, on the same inputs. Hold slack
+# falls by exactly the added uncertainty, so that path must fail by 50 ps.
+# A passing run, or a worst hold slack that did not fall by the whole raise,
+# shows that the configuration's hold margin is not what the sessions apply.
+FLAT_BAD_HOLD_EXCESS ?= 0.05
+flat_bad_hold_work = $(LAYOUT_WORK)/flat_timing_bad_hold
+flat_hold_worst = awk '$$1 == "hold_worst" && (!found++ || $$2 + 0 < worst) { worst = $$2 + 0 } END { if (found) print worst }' \
+  $(LAYOUT_WORK)/$(1)/*_$(firstword $(FLAT_BAD_MODES))_$(firstword $(FLAT_BAD_CORNERS))/results.txt 2>/dev/null
+flat-timing-bad-hold:
+	slack=$$($(call flat_hold_worst,flat_timing)); \
+	[ -n "$$slack" ] || { echo "flat-timing-bad-hold: no hold slack in $(LAYOUT_WORK)/flat_timing, run make flat-timing first"; exit 1; }; \
+	raise=$$(awk -v slack=$$slack 'BEGIN { printf "%.3f", (slack > 0 ? slack : 0) + $(FLAT_BAD_HOLD_EXCESS) }'); \
+	echo "flat-timing-bad-hold: worst hold slack $$slack ns, hold uncertainty raised by $$raise ns"; \
+	if $(flat_timing) --idwt-spef $(FLAT_IDWT_SPEF) --modes "$(firstword $(FLAT_BAD_MODES))" --corners "$(firstword $(FLAT_BAD_CORNERS))" \
+	  $(foreach sdc,$(FLAT_EXTRA_SDC),--extra-sdc $(sdc)) --add-hold-uncertainty $$raise --work $(flat_bad_hold_work); then \
+	  echo "flat-timing-bad-hold: the check passed with the hold uncertainty $$raise ns above the configuration's"; exit 1; fi; \
+	after=$$($(call flat_hold_worst,flat_timing_bad_hold)); \
+	if grep -q '^FAIL .*: hold: ' $(flat_bad_hold_work)/summary.txt && grep -q "^margins of .*, hold raised by $$raise ns" $(flat_bad_hold_work)/summary.txt && \
+	  awk -v before=$$slack -v after=$$after -v raise=$$raise 'BEGIN { exit !(after != "" && after <= before - raise + 0.002) }'; then \
+	  echo "flat-timing-bad-hold: the check failed on hold, worst slack $$slack ns became $$after ns, as it should"; \
+	else echo "flat-timing-bad-hold: the check failed, but not on the raised hold margin (worst hold slack $$slack ns, now $${after:-none})"; exit 1; fi
 
 # Hold-repair area
 HOLD_ODBS ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.odb $(LAYOUT_FLOW)/vdec_idwt/results/6_final.odb
@@ -112,16 +142,22 @@ hold-area-bad:
 	  echo "hold-area-bad: the check failed the copy with extra hold buffers, as it should"; \
 	else cat $(LAYOUT_WORK)/hold_area/bad.log; echo "hold-area-bad: the check failed, but not on the hold area"; exit 1; fi
 
-# Outline figures of the final top, through the floorplan check
+# Floorplan and scan check of the top (scripts/check_floorplan.tcl) on any
+# database of its own and the reports and partition views it was built from.
+# Every folder is made absolute, since the flow's make runs in FLOW_HOME and
+# make signoff names B's folders from the repository root.
+floorplan_run = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/vdec_top/config.mk NUM_CORES=1 \
+  IDWT_DIR=$(abspath $(3)) WORK_HOME=$(abspath $(LAYOUT_WORK)/$(4)) RESULTS_DIR=$(abspath $(dir $(1))) \
+  REPORTS_DIR=$(abspath $(2)) LOG_DIR=$(abspath $(LAYOUT_WORK)/$(4)) OBJECTS_DIR=$(abspath $(LAYOUT_WORK)/$(4)/objects) \
+  run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/check_floorplan.tcl CHECK_STAGE=$(basename $(notdir $(1)))
+
+# Outline figures of the final top
 OUTLINE_ODB ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.odb
 OUTLINE_REPORTS ?= $(LAYOUT_FLOW)/vdec_top/reports
 OUTLINE_IDWT_VIEWS ?= $(LAYOUT_FLOW)/vdec_idwt/results
 # Aspect 1.14 and about 71% flat utilization, outside both limits
 OUTLINE_BAD_CORE ?= 2400 2105.46
-outline_check = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/vdec_top/config.mk NUM_CORES=1 \
-  IDWT_DIR=$(OUTLINE_IDWT_VIEWS) WORK_HOME=$(LAYOUT_WORK)/outline RESULTS_DIR=$(dir $(OUTLINE_ODB)) \
-  REPORTS_DIR=$(OUTLINE_REPORTS) LOG_DIR=$(LAYOUT_WORK)/outline OBJECTS_DIR=$(LAYOUT_WORK)/outline/objects \
-  run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/check_floorplan.tcl CHECK_STAGE=$(basename $(notdir $(OUTLINE_ODB))) CHECK_ONLY=outline
+outline_check = $(call floorplan_run,$(OUTLINE_ODB),$(OUTLINE_REPORTS),$(OUTLINE_IDWT_VIEWS),outline) CHECK_ONLY=outline
 
 outline:
 	mkdir -p $(LAYOUT_WORK)/outline
@@ -136,6 +172,35 @@ outline-bad:
 	if grep -q -E '^FAIL (core aspect|flat utilization)' $(LAYOUT_WORK)/outline_bad.log; then \
 	  echo "outline-bad: the check failed the $(OUTLINE_BAD_CORE) um core on its figures, as it should"; \
 	else echo "outline-bad: the check failed, but not on the outline figures"; exit 1; fi
+
+# The whole check on the top: A after global placement, where the chains
+# are first stitched, and B on its final database. B keeps A's synthesis,
+# so its flat utilization reads A's reports.
+FLOORPLAN_ODB ?= $(LAYOUT_FLOW)/vdec_top/results/3_3_place_gp.odb
+FLOORPLAN_REPORTS ?= $(LAYOUT_FLOW)/vdec_top/reports
+FLOORPLAN_IDWT_VIEWS ?= $(LAYOUT_FLOW)/vdec_idwt/results
+# The spoilt run mirrors this pin to the opposite edge
+FLOORPLAN_BAD_PIN ?= bist_en
+floorplan_top = $(call floorplan_run,$(FLOORPLAN_ODB),$(FLOORPLAN_REPORTS),$(FLOORPLAN_IDWT_VIEWS),floorplan)
+
+.PHONY: floorplan-top floorplan-top-bad
+floorplan-top:
+	mkdir -p $(LAYOUT_WORK)/floorplan
+	$(floorplan_top) RUN_LOG_NAME_STEM=check > $(LAYOUT_WORK)/floorplan.log 2>&1 || \
+	  { grep -E '^(ok|FAIL|note|floorplan check|Error|\[ERROR)' $(LAYOUT_WORK)/floorplan.log; exit 1; }
+	grep -E '^(ok|FAIL|floorplan check)' $(LAYOUT_WORK)/floorplan.log
+
+floorplan-top-bad:
+	mkdir -p $(LAYOUT_WORK)/floorplan
+	if $(floorplan_top) RUN_LOG_NAME_STEM=check_bad CHECK_MIRROR_PIN=$(FLOORPLAN_BAD_PIN) > $(LAYOUT_WORK)/floorplan_bad.log 2>&1; then \
+	  grep -E '^(ok|FAIL|note|floorplan check)' $(LAYOUT_WORK)/floorplan_bad.log; \
+	  echo "floorplan-top-bad: the check passed with $(FLOORPLAN_BAD_PIN) on the opposite edge"; exit 1; fi
+	grep -E '^(ok|FAIL|note|floorplan check|Error|\[ERROR)' $(LAYOUT_WORK)/floorplan_bad.log
+	if grep -q '^note pin $(FLOORPLAN_BAD_PIN) was mirrored' $(LAYOUT_WORK)/floorplan_bad.log && \
+	  grep -q '^FAIL pin $(FLOORPLAN_BAD_PIN) is not on the [a-z]* edge$$' $(LAYOUT_WORK)/floorplan_bad.log && \
+	  ! grep '^FAIL pin ' $(LAYOUT_WORK)/floorplan_bad.log | grep -v -q '^FAIL pin $(FLOORPLAN_BAD_PIN) '; then \
+	  echo "floorplan-top-bad: the check failed on $(FLOORPLAN_BAD_PIN) off its edge, as it should"; \
+	else echo "floorplan-top-bad: the check failed, but not on $(FLOORPLAN_BAD_PIN) alone"; exit 1; fi
 
 # Cells that the B stepping's ECO added at both levels together, and the
 # cells it moved at each level, from A's and B's final databases

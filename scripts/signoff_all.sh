@@ -68,14 +68,18 @@ step hold-area make hold-area
 step hold-area-bad make hold-area-bad
 step outline make outline
 step outline-bad make outline-bad
+step floorplan make floorplan-top
+step floorplan-bad make floorplan-top-bad
 
 # The same own checks on the B stepping's layouts, and the ECO's cells
 B=build/flow
 b_work=LAYOUT_WORK=build/layout_checks_b
-step flat-timing-b make flat-timing $b_work FLAT_EXTRA_SDC=sdc/vdec_top_b.sdc \
-  FLAT_TOP_NETLIST=$out/top_b/layout/final.v FLAT_IDWT_NETLIST=$out/idwt_b/layout/final.v \
-  FLAT_TOP_SPEF=$out/top_b/parasitics/typ_1p20V_25C.spef FLAT_IDWT_SPEF=$out/idwt_b/parasitics/typ_1p20V_25C.spef \
-  FLAT_IDWT_VIEWS=$B/vdec_idwt_b/results
+flat_b=(FLAT_CONFIG=signoff/vdec_top_b.toml FLAT_IDWT_CONFIG=signoff/vdec_idwt_b.toml
+  FLAT_TOP_NETLIST=$out/top_b/layout/final.v FLAT_IDWT_NETLIST=$out/idwt_b/layout/final.v
+  FLAT_TOP_SPEF=$out/top_b/parasitics/typ_1p20V_25C.spef FLAT_IDWT_SPEF=$out/idwt_b/parasitics/typ_1p20V_25C.spef
+  FLAT_IDWT_VIEWS=$B/vdec_idwt_b/results)
+step flat-timing-b make flat-timing $b_work "${flat_b[@]}"
+step flat-timing-b-bad make flat-timing-bad-hold $b_work "${flat_b[@]}"
 step scan-shift-b make scan-shift SIM_WORK=build/sim_checks_b \
   SCAN_TOP_ODB=$B/vdec_top_b/results/6_final.odb SCAN_IDWT_ODB=$B/vdec_idwt_b/results/6_final.odb
 step hold-area-b make hold-area $b_work \
@@ -83,6 +87,11 @@ step hold-area-b make hold-area $b_work \
 # The outline's flat utilization counts A's synthesis, which B keeps
 step outline-b make outline $b_work OUTLINE_ODB=$B/vdec_top_b/results/6_final.odb \
   OUTLINE_REPORTS=$B/vdec_top/reports OUTLINE_IDWT_VIEWS=$B/vdec_idwt_b/results
+floorplan_b=(FLOORPLAN_ODB=$B/vdec_top_b/results/6_final.odb FLOORPLAN_REPORTS=$B/vdec_top/reports
+  FLOORPLAN_IDWT_VIEWS=$B/vdec_idwt_b/results)
+step floorplan-b make floorplan-top $b_work "${floorplan_b[@]}"
+# B's spoilt copy takes a codestream pin off the west edge
+step floorplan-b-bad make floorplan-top-bad $b_work "${floorplan_b[@]}" FLOORPLAN_BAD_PIN=cs_valid
 step eco-cells make eco-cells
 step eco-cells-bad make eco-cells-bad
 
