@@ -1,6 +1,9 @@
 // AXI4-Lite register block on axil_clk with the picture size and error flags.
 // Core events are held as levels in the clk domain until the axil side has
 // seen them through two flops and its acknowledge has come back the same way.
+// Finished pictures are counted in the clk domain and each handshake carries
+// the whole count gathered since the last one, so none is lost however long
+// the AXI side stays in reset.
 // At a picture start the core stages WIDTH and HEIGHT and takes them as its
 // working size four cycles later, unless the AXI side was in reset meanwhile.
 module vdec_regs
@@ -57,32 +60,33 @@ module vdec_regs
   // Core event levels
   logic [EVENTS-1:0] pulse;
   logic [EVENTS-1:0] pending;
-  logic [EVENTS-1:0] again;
   logic [EVENTS-1:0] ack;
   logic [EVENTS-1:0] ack_seen;
+  logic [EVENTS-1:0] idle;
 
   assign pulse = {pic_done, ev_sat_dequant || ev_sat_idwt, ev_sign, ev_count, ev_length, ev_size, ev_marker};
+  assign idle = ~pending & ~ack_seen;
 
-  // A pulse that arrives while the previous handshake of its event is still
-  // returning is kept in again and raised once the handshake is idle, so two
-  // pictures finishing close together are both counted.
-  for (genvar event_index = 0; event_index < EVENTS; event_index++) begin : g_event
-    logic idle;
-
-    assign idle = !pending[event_index] && !ack_seen[event_index];
-
+  for (genvar event_index = 0; event_index < EVENTS; event_index++) begin : g_ack
     vdec_sync2 u_ack_sync (
       .clk   (clk),
       .rst_n (rst_n),
       .d     (ack[event_index]),
       .q     (ack_seen[event_index])
     );
+  end
 
+  // A flag raised while its previous handshake is still returning is kept in
+  // again and raised once the handshake is idle. The flags are sticky, so one
+  // bit holds any number of them.
+  logic [PICTURE_EVENT-1:0] again;
+
+  for (genvar event_index = 0; event_index < PICTURE_EVENT; event_index++) begin : g_event
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending[event_index] <= 1'b0;
         again[event_index] <= 1'b0;
-      end else if (idle) begin
+      end else if (idle[event_index]) begin
         pending[event_index] <= pulse[event_index] || again[event_index];
         again[event_index] <= pulse[event_index] && again[event_index];
       end else begin
@@ -90,6 +94,33 @@ module vdec_regs
         if (pulse[event_index]) again[event_index] <= 1'b1;
       end
     end
+  end
+
+  // Picture count
+  logic [15:0] waiting;
+  logic [15:0] offer;
+  logic        offer_load;
+
+  assign offer_load = idle[PICTURE_EVENT] && (pulse[PICTURE_EVENT] || waiting != 16'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending[PICTURE_EVENT] <= 1'b0;
+      waiting <= '0;
+    end else if (offer_load) begin
+      pending[PICTURE_EVENT] <= 1'b1;
+      waiting <= '0;
+    end else begin
+      if (ack_seen[PICTURE_EVENT]) pending[PICTURE_EVENT] <= 1'b0;
+      waiting <= waiting + 16'(pulse[PICTURE_EVENT]);
+    end
+  end
+
+  // The axil side reads offer in the cycle the level arrives, which can fall
+  // just after a core reset asserts. offer therefore has no reset and moves
+  // only when a new level is raised.
+  always_ff @(posedge clk) begin
+    if (offer_load) offer <= waiting + 16'(pulse[PICTURE_EVENT]);
   end
 
   // Size staging
@@ -243,7 +274,7 @@ module vdec_regs
         if (write_strb[1]) height_q[15:8] <= write_data[15:8];
       end
       status <= (status & ~status_clear) | status_set;
-      if (arrived[PICTURE_EVENT]) pictures <= pictures + 16'd1;
+      if (arrived[PICTURE_EVENT]) pictures <= pictures + offer;
     end
   end
 

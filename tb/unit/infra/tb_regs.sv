@@ -333,6 +333,9 @@ module tb_regs;
     end
     clk_step(20);
     expect_read(PICTURES, 32'd7, "spaced pictures");
+    for (int i = 0; i < 20; i++) fire(7);
+    clk_step(60);
+    expect_read(PICTURES, 32'd27, "pictures on every other cycle");
 
     // Clearing writes swept across the arrival of an event
     for (int offset = 0; offset < 16; offset++) begin
@@ -404,6 +407,34 @@ module tb_regs;
     expect_read(STATUS, 32'd0, "STATUS after AXI reset");
     check(cfg_width == 16'd128 && cfg_height == 16'd2, "working size lost by AXI reset");
     load_size(16'd1920, 16'd1080, 1'b1, "load after AXI reset");
+
+    // Events during a long AXI reset are all counted after it
+    for (int count = 1; count <= 6; count++) begin
+      int cycles;
+      @(negedge clk);
+      axil_rst_n = 1'b0;
+      clk_step(3);
+      for (int i = 0; i < count; i++) begin
+        fire(7);
+        clk_step(i * 7);
+      end
+      fire(3);
+      clk_step(40);
+      @(negedge clk);
+      axil_rst_n = 1'b1;
+      cycles = 0;
+      while (dut.pictures != 16'(count) || dut.status != 7'h08) begin
+        clk_step(1);
+        cycles++;
+        if (cycles > 200) break;
+      end
+      check(cycles <= 200, $sformatf("%0d pictures held in AXI reset not counted", count));
+      $display("AXI reset with %0d pictures: counted %0d clk cycles after release", count, cycles);
+      clk_step(300);
+      expect_read(PICTURES, 32'(count), $sformatf("PICTURES after AXI reset with %0d pictures", count));
+      expect_read(STATUS, 32'h08, $sformatf("STATUS after AXI reset with %0d pictures", count));
+      axil_write(STATUS, 32'h08, 4'h1);
+    end
 
     // A core reset returns the working size to 1920x1080
     axil_write(WIDTH, 32'd256, 4'hf);
