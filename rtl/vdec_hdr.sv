@@ -89,6 +89,7 @@ module vdec_hdr
   logic [1:0]  trunc_wait;
   logic [95:0] trunc;
   logic [23:0] precinct_len;
+  logic [15:0] packet_lsgn;
   logic [23:0] len_sum;
   logic        len_add;
   logic        len_check;
@@ -241,9 +242,12 @@ module vdec_hdr
       packet_index <= '0;
       count_left <= '0;
     end else begin
+      // The precinct check is armed by the take of packet 5, which can also
+      // start an abort. It is dropped in the abort cycle so that it never
+      // judges a precinct that has already ended.
       len_add <= 1'b0;
-      len_check <= len_add && pk_index == 3'd5;
-      if (len_add) len_sum <= len_sum + 24'(pk_lcnt) + 24'(pk_ldat) + 24'd1;
+      len_check <= len_add && pk_index == 3'd5 && !abort;
+      if (len_add) len_sum <= len_sum + 24'(pk_lcnt) + 24'(pk_ldat) + 24'(packet_lsgn) + 24'd1;
       if (trunc_wait != 2'd0) trunc_wait <= trunc_wait - 2'd1;
 
       if (abort) begin
@@ -351,6 +355,7 @@ module vdec_hdr
       pk_sig <= 1'b0;
       pk_lcnt <= '0;
       pk_ldat <= '0;
+      packet_lsgn <= '0;
       pk_trunc <= '0;
       pk_slice_first <= 1'b0;
       pk_first_pic <= 1'b0;
@@ -364,6 +369,7 @@ module vdec_hdr
       pk_sig <= fr_data[14];
       pk_lcnt <= field_lcnt;
       pk_ldat <= field_ldat;
+      packet_lsgn <= field_lsgn;
       pk_slice_first <= precinct_slice_first;
       pk_first_pic <= precinct_first_pic;
       pk_last_pic <= precinct_last_pic;

@@ -73,6 +73,7 @@ class Picture:
                             | p["mode"] << 15 | p["sig"] << 14))
                 out += [(0, w) for w in p["count"]]
                 out += [(0, w) for w in p["data"]]
+                out += [(0, 0)] * p["lsgn"]
         out.append((0, self.end_marker << 48))
         return out
 
@@ -218,6 +219,9 @@ def build_cases():
     def set_sign(c, p):
         p.precincts[1]["packets"][2]["lsgn"] = 1
 
+    def set_sign_last(c, p):
+        p.precincts[0]["packets"][5]["lsgn"] = 1
+
     def set_lprc(c, p):
         p.precincts[0]["lprc_offset"] = 1
 
@@ -242,6 +246,7 @@ def build_cases():
     cases.append(fault_case("slice_index", 22, "marker", set_slice, height=8, **STALLS))
     cases.append(fault_case("size_mismatch", 23, "size", set_width, **STALLS))
     cases.append(fault_case("sign", 24, "sign", set_sign, **STALLS))
+    cases.append(fault_case("sign_last", 35, "sign", set_sign_last, width=128, **STALLS))
     cases.append(fault_case("precinct_length", 25, "length", set_lprc, **STALLS))
     cases.append(fault_case("data_length", 26, "length", set_ldat, **STALLS))
     cases.append(fault_case("count_length", 27, "length", set_lcnt, **STALLS))
