@@ -3,7 +3,8 @@
 // 128 bits left-aligned, and a count word is merged in below the valid bits
 // whenever at most 64 are left, so one shift by the decoded length moves both.
 // Counts are resolved against the prediction one stage later, where the range
-// check and the word packing also happen.
+// check and the word packing also happen. A vertical code too long for the
+// decoder is a count error whatever its prediction, so the loop raises it.
 module vdec_unpack_count (
   input  logic        clk,
   input  logic        rst_n,
@@ -121,12 +122,19 @@ module vdec_unpack_count (
   logic        coded;
   logic [30:0] code;
   logic [4:0]  ones;
+  logic        code_long;
 
   assign run_start = sig && (nibble == 3'd0);
   assign flag = window[127];
   assign code = run_start ? window[126:96] : window[127:97];
   assign ones = leading_ones({code, 1'b0});
   assign coded = !(run_skip && !run_start) && !(run_start && flag);
+
+  // The leading-ones count stops at 31, so a code of 31 or more ones would be
+  // cut at 32 bits and its remaining ones decoded as the next group. Such a
+  // code gives a delta of -16 or at least +16, so we raise COUNT on it at
+  // once and stop before any length test sees the bits behind it.
+  assign code_long = coded && mode && (&code);
 
   // Length and shifter select
   logic [5:0]   length;
@@ -158,8 +166,7 @@ module vdec_unpack_count (
   assign fill_next = fill + (insert ? 8'd64 : 8'd0) - (fire ? {2'd0, length} : 8'd0);
   assign words_next = words_left - {15'd0, insert};
 
-  // A run of 31 ones is a count error, so it must not also read as an overrun.
-  assign overrun = (words_left == 16'd0) && ({2'd0, length} > fill) && !(coded && mode && ones == 5'd31);
+  assign overrun = (words_left == 16'd0) && ({2'd0, length} > fill);
   assign short_end = last_group && ((words_next != 16'd0) || (fill_next >= 8'd64));
 
   assign hand_valid = fire && last_group;
@@ -306,7 +313,7 @@ module vdec_unpack_count (
   assign zigzag = {1'b0, res_value} + {5'd0, res_value[0]};
   assign delta = res_value[0] ? -(zigzag >> 1) : (zigzag >> 1);
   assign sum = {2'd0, pred} + delta;
-  assign bad_count = res_coded && res_mode && ((res_value == 5'd31) || (sum[5:4] != 2'd0));
+  assign bad_count = res_coded && res_mode && (sum[5:4] != 2'd0);
 
   always_comb begin
     if (!res_coded) count = res_mode ? pred : 4'd0;
@@ -373,8 +380,8 @@ module vdec_unpack_count (
   logic count_error;
   logic length_error;
 
-  assign count_error = res_fire && bad_count;
-  assign length_error = fire && (overrun || short_end);
+  assign count_error = (fire && code_long) || (res_fire && bad_count);
+  assign length_error = fire && !code_long && (overrun || short_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -6,8 +6,12 @@ import random
 
 REGION_WORDS = 962
 PACKET_BASE = (0, 60, 91, 122, 182, 212)
-FAULTS = ("count_range", "count_ones", "count_long", "count_short",
+FAULTS = ("count_range", "count_ones", "count_ones_last", "count_ones_next", "count_long", "count_short",
           "data_long", "data_short", "data_unused", "abort")
+COUNT_FAULTS = ("count_range", "count_ones", "count_ones_last", "count_ones_next")
+
+# Long vertical codes, complete with their zero bit: ones and group from the end
+LONG_CODES = {"count_ones_last": (62, 1), "count_ones_next": (32, 2)}
 
 
 def pad4(n):
@@ -106,12 +110,14 @@ def pick_counts(rng, groups, prediction, style):
 
 def encode_counts(bits, counts, prediction, vertical, sig, rng, fault=None):
     bad = len(counts) // 2
+    if fault in LONG_CODES:
+        bad = len(counts) - LONG_CODES[fault][1]
     for g, m in enumerate(counts):
         if sig and g % 8 == 0:
             run = range(g, min(g + 8, len(counts)))
             base = [prediction[i] if vertical else 0 for i in run]
             skip = [counts[i] for i in run] == base and rng.random() < 0.8
-            if fault in ("count_ones", "count_range") and bad in run:
+            if fault in COUNT_FAULTS and bad in run:
                 skip = False
             bits.put(1 if skip else 0, 1)
         if sig and skip:
@@ -119,6 +125,10 @@ def encode_counts(bits, counts, prediction, vertical, sig, rng, fault=None):
         if fault == "count_ones" and g == bad:
             bits.ones(31)
             return
+        if fault in LONG_CODES and g == bad:
+            bits.ones(LONG_CODES[fault][0])
+            bits.put(0, 1)
+            continue
         if fault == "count_range" and g == bad:
             delta = 16 - prediction[g] if prediction[g] > 0 else -1 - prediction[g]
         elif vertical:
@@ -158,7 +168,7 @@ def make_picture(stream, rng, width, precincts, slice_height, state, style, faul
             counts_all.append(counts)
             vertical = rng.random() < 0.5
             sig = rng.random() < 0.5
-            if fault in ("count_range", "count_ones") and k == fault_packet:
+            if fault in COUNT_FAULTS and k == fault_packet:
                 vertical = True
             packet_trunc = [trunc[8 * comp + b] for b in ((0, 1, 2, 3, 4, 5) if k < 3 else (6, 7))]
             band_trunc = {b: trunc[8 * comp + b] for b in range(8)}
@@ -273,7 +283,7 @@ def main():
             kind = 0
         else:
             make_picture(prelude, rng, prelude_width, 2, 2, {"half": 0, "role": [0, 0]}, "random", args.fault)
-            kind = 1 if args.fault in ("count_range", "count_ones") else 2
+            kind = 1 if args.fault in COUNT_FAULTS else 2
         write(args.out, "prelude", prelude, kind)
 
     stream = Stream()

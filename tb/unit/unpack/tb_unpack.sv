@@ -323,7 +323,7 @@ module tb_unpack;
         limit++;
         if (err_count || err_length) begin
           seen = 1;
-          if ((fault_kind == 1 && !err_count) || (fault_kind == 2 && !err_length)) begin
+          if (err_count == err_length || (fault_kind == 1) != err_count) begin
             $display("FAIL wrong error: count=%0b length=%0b expected kind %0d", err_count, err_length, fault_kind);
             errors++;
           end
