@@ -140,6 +140,11 @@ Access order
   returns the value before the write.
 * A STATUS event and a clearing write of the same bit in one cycle: the
   bit stays set.
+* A flag or a picture shows in STATUS or PICTURES at most 22 ``clk``
+  cycles after its event (the error, or the picture's last beat), and the
+  events held during an AXI reset at most 28 ``clk`` cycles after the
+  release of ``axil_rst_n``, counted to the cycle that accepts the read
+  which returns it.
 * WIDTH and HEIGHT are read by the core at a picture start. A write that
   completes (B valid) before the picture's first word is offered applies
   to that picture. A write during a picture applies to the next one; the

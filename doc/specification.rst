@@ -684,7 +684,10 @@ was true at the copy and stayed true for those four cycles. Otherwise it
 keeps the size it had. Core events (error flags, core reset, picture done)
 are raised as levels, pass through two ``axil_clk`` flops into the register
 block, and stay raised until an acknowledge, itself passed through two
-``clk`` flops, comes back.
+``clk`` flops, comes back. Finished pictures are counted on the ``clk``
+side, and each picture event carries the count gathered since the last
+one, which holds still until its acknowledge returns. No picture is lost
+however long the AXI reset lasts.
 
 In scan shift mode (``scan_mode`` and ``scan_en`` high, both clocks at
 25 MHz) every flop shifts along one of 16 chains; four of them run through
