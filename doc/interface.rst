@@ -140,7 +140,7 @@ Access order
   returns the value before the write.
 * A STATUS event and a clearing write of the same bit in one cycle: the
   bit stays set.
-* A flag or a picture shows in STATUS or PICTURES at most 22 ``clk``
+* A flag or a picture shows in STATUS or PICTURES at most 24 ``clk``
   cycles after its event (the error, or the picture's last beat), and the
   events held during an AXI reset at most 28 ``clk`` cycles after the
   release of ``axil_rst_n``, counted to the cycle that accepts the read
@@ -162,8 +162,10 @@ when the core reset asserts are lost. The working size returns to 1920 x
 An AXI reset alone returns every register to its reset value, including
 STATUS and PICTURES. The core finishes the picture in flight with the size
 it had loaded; events raised during the AXI reset are held by the core and
-counted once the register block leaves reset. A core reset that begins
-and ends while the register block is in reset does not set CORE_RESET.
+counted once the register block leaves reset. An event raised within 8
+``clk`` cycles before the AXI reset asserts may also be counted after the
+release. A core reset that begins and ends while the register block is in
+reset does not set CORE_RESET.
 
 A picture that starts while the register block is in reset is checked
 against the size the core already holds. A picture that starts after the
