@@ -834,3 +834,57 @@ a small synthesized model timed in OpenSTA. No functional fault was found.
 Not checked in this review: place and route of the change, sign-off,
 gate-level and scan-shift simulation, and the removal check at the three
 pipeline flops at the fast corner.
+
+Review of the picture count, precinct length and long count code mends
+------------------------------------------------------------------------
+
+Commits f1aed60, 4d0cef8 and e58a404 change how the register block takes
+finished pictures across from the core (a 16-bit count of pictures
+gathered on the ``clk`` side and carried whole by each handshake, in place
+of one pending level and one repeat bit), add ``Lsgn`` to the precinct
+length and drop that check in an abort cycle, and raise COUNT where a
+vertical code of 31 or more ones is decoded. The change was worked through
+against the statement of work alone, with throwaway Verilator and Icarus
+benches: 2,400 rounds of random AXI and core reset pulses against finished
+pictures on ``vdec_regs``, a sweep of event offsets and release phases for
+the latency bounds, and 3,000 random vertical packets on
+``vdec_unpack_count`` with codes of 31 to 70 ones in every group and word
+position (229 failures on the old unit, none on the new). No wrong
+register value or flag in normal use was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - A picture finishes one cycle after the previous one, as its
+       handshake starts. The second waits out the whole round trip and
+       PICTURES moves 21 ``clk`` cycles after the edge that samples it,
+       so the first read that returns it is accepted 24 cycles after the
+       edge that raises ``pic_done``, two more than the bound first
+       written.
+     - minor
+     - The interface document gives 24 ``clk`` cycles.
+     - The review's sweep of event offsets (not kept). The project's
+       bench waits 300 cycles and does not time the bound.
+   * - L2
+     - An AXI reset asserts within about 5 to 7 ``clk`` cycles after a
+       picture finishes. The register block has counted it, but its
+       acknowledge is cleared before the ``clk`` side sees it, so the
+       same count is offered again after the release and PICTURES reads 1
+       where the reset should have left 0. Software cannot read the count
+       between, and the old block did the same for every event.
+     - minor
+     - The interface document (Resets) states that an event raised within
+       8 ``clk`` cycles before an AXI reset may also be counted after the
+       release.
+     - The review's sweep of assertion offsets (not kept).
+
+Not checked in this review: gate-level simulation, the crossing check of
+sign-off, and the timing of the new adders, which the layout's sign-off
+run covers.
