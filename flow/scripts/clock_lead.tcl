@@ -28,32 +28,50 @@ if {[file exists $spef]} {
 }
 
 # Registers next to a data port, in either direction
-set registers {}
+# (scan controls and chains aside, since every flop is theirs)
+set data_inputs {}
 foreach port [all_inputs -no_clocks] {
-  foreach pin [all_fanout -from $port -endpoints_only -flat] {
-    dict set registers [get_name [get_cells -of_objects $pin]] 1
+  if {![string match scan_* [get_name $port]]} {
+    lappend data_inputs $port
   }
 }
+set data_outputs {}
 foreach port [all_outputs] {
-  foreach pin [all_fanin -to $port -startpoints_only -flat] {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    dict set registers [get_name [get_cells -of_objects $pin]] 1
+  if {![string match scan_* [get_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set clock_pins {}
+set path_ends [find_timing_paths -from $data_inputs -path_delay max \
+  -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+foreach path_end $path_ends {
+  set pin [get_property $path_end endpoint_clock_pin]
+  if {$pin ne "" && ![get_property $pin is_port]} {
+    dict set clock_pins [get_full_name $pin] 1
+  }
+}
+set path_ends [find_timing_paths -to $data_outputs -path_delay max \
+  -group_path_count 1000000 -endpoint_path_count 1000000 -unique_paths_to_endpoint]
+foreach path_end $path_ends {
+  set point [lindex [get_property $path_end points] 0]
+  set pin [get_property $point pin]
+  if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+    dict set clock_pins [get_full_name $pin] 1
   }
 }
 
 # Mean and spread of the clock arrival at their clock pins
-set clock_period [get_property [lindex [all_clocks] 0] period]
 set arrivals {}
-foreach cell [dict keys $registers] {
-  foreach pin [get_pins -of_objects [get_cells $cell] -filter "is_register_clock==1"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "INF" || $arrival eq "-INF"} {
-      continue
-    }
-    lappend arrivals $arrival
+foreach name [dict keys $clock_pins] {
+  # macros run on their own early branch
+  if {[string match RM_* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+    continue
   }
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival eq "INF" || $arrival eq "-INF"} {
+    continue
+  }
+  lappend arrivals $arrival
 }
 if {[llength $arrivals] == 0} {
   error "clock_lead: no port register with a clock arrival"

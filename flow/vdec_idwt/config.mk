@@ -93,13 +93,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # an early branch after it, 0.65 ns ahead of the registers at the slow corner.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(VDEC_ROOT)/flow/scripts/macro_clock_detach.tcl
-# Clock nets routed on Metal4 and Metal5, and estimated so
-# (flow/scripts/pre_grt.tcl, flow/scripts/layer_rc.tcl)
-export VDEC_CLOCK_LAYERS = Metal4-Metal5
+# Clock nets on every routing layer. On Metal4 and Metal5 alone
+# (flow/scripts/pre_grt.tcl, flow/scripts/layer_rc.tcl) the moved leaves
+# left 163 overflows and 8 shorts at a macro's pin edge.
+export VDEC_CLOCK_LAYERS =
 # The global route's rebuffer chains are taken out only when there are at
 # least this many (flow/scripts/grt_unchain.tcl)
 export VDEC_UNCHAIN_MIN = 20
-export VDEC_CLOCK_WIRE_LAYER = Metal4 Metal5
+export VDEC_CLOCK_WIRE_LAYER =
 # Tree buffers split and moved next to their loads after the tree
 # (flow/scripts/clock_relocate.tcl): MIN_UM SPREAD_UM ROUNDS. One round,
 # the leaves only: their parents moved too had left long unbuffered wires

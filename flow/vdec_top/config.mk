@@ -171,9 +171,10 @@ export MACRO_CLOCK_LEAD = 0.7
 # lead by the whole 0.85 to 1.0 ns of input hold. At 0.7 ns the top needed
 # 3,225 hold buffers, most of them on the bank pins in the channels.
 export COLUMN_CLOCK_LEAD = 1.2
-# The partition's own tree takes 2.62 ns to its registers' mean at the slow
-# corner (its tree run), so its pin is clocked that much ahead.
-export PARTITION_CLOCK_LEAD = 2.62
+# The partition's own tree takes 3.13 ns to its port registers' mean at the
+# slow corner (make idwt-clock-lead on its global route), so its pin is
+# clocked that much ahead.
+export PARTITION_CLOCK_LEAD = 3.13
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_BUF_DISTANCE = 100
