@@ -36,6 +36,8 @@ module vdec_tb #(
   localparam int STALL_BACKUP_EDGES = 256;
   localparam int BIST_STALL_GRACE = 8;
   localparam int READY_AFTER_RESET = 8;
+  localparam int EVENT_LATENCY = 24;
+  localparam int RELEASE_LATENCY = 28;
 
   // Sustained output the workload run must reach, samples per 1,000 cycles
   localparam int MIN_SAMPLES_PER_KCYCLE = 2500;
@@ -587,6 +589,7 @@ module vdec_tb #(
   int write_responses;
   int read_addresses;
   int read_responses;
+  longint read_accept_cycle;
 
   always @(posedge axil_clk) begin : axil_port_check
     if (!axil_rst_n && (powered || axil_reset_edges > 0)
@@ -626,8 +629,10 @@ module vdec_tb #(
         address_writes++;
       if (s_axil_wvalid && s_axil_wready)
         data_writes++;
-      if (s_axil_arvalid && s_axil_arready)
+      if (s_axil_arvalid && s_axil_arready) begin
         read_addresses++;
+        read_accept_cycle = cycle;
+      end
     end
 
     if (powered && axil_rst_n && $isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp,
@@ -928,6 +933,35 @@ module vdec_tb #(
     expect_register(REG_STATUS, expected, {"STATUS ", what});
   endtask
 
+  // Event to register latency
+  //
+  // An edge is numbered by the value of cycle that the monitors see at it,
+  // which is one below what a task sees just after it. A task that has just
+  // stepped past the event's edge therefore passes cycle - 1.
+  task automatic check_latency(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                               input longint event_cycle, input int bound, input string what);
+    logic [31:0] value;
+    longint latency;
+    int delay;
+
+    // R must be taken at once for the next AR to go in two axil_clk cycles later
+    delay = axi_response_delay;
+    axi_response_delay = 0;
+    do begin
+      axi_read(address, value);
+      latency = read_accept_cycle - event_cycle;
+    end while ((value & mask) != expected && latency <= 4 * bound);
+    axi_response_delay = delay;
+
+    if ((value & mask) != expected)
+      fail($sformatf("%s: register %03x still reads %08x %0d cycles after the event, expected %08x under %08x",
+                     what, address, value, latency, expected, mask));
+    else if (latency > bound)
+      fail($sformatf("%s shows in a read accepted %0d cycles after the event, at most %0d allowed", what, latency, bound));
+    else
+      $display("case %s: %s shows in a read accepted %0d cycles after the event", case_name, what, latency);
+  endtask
+
   task automatic program_size(input int picture);
     write_register(REG_WIDTH, {16'd0, picture_width[picture]});
     write_register(REG_HEIGHT, {16'd0, picture_height[picture]});
@@ -999,6 +1033,11 @@ module vdec_tb #(
       if (!sink_stall && !bist_en && cycle - last_progress_cycle > IDLE_LIMIT)
         report_stuck();
     end
+
+    // The poller owns the AXI port, and a case that ends aborted has no last beat to count from
+    if (!poll_running && last_good_picture == case_pictures - 1)
+      check_latency(REG_PICTURES, 32'h0000_FFFF, 32'((pictures_before + case_increment) & 16'hFFFF), last_beat_cycle,
+                    EVENT_LATENCY, "PICTURES after the last beat");
   endtask
 
   // STATUS is read alongside the decode and may only show the case's own flags
@@ -1325,6 +1364,7 @@ module vdec_tb #(
   // with it set the rest of the lost picture is sent first and must be dropped.
   task automatic core_reset_round(input bit resume);
     logic [31:0] value;
+    longint reset_edge;
 
     load_case("small_vert");
     start_case(100, 100, base_seed);
@@ -1337,12 +1377,14 @@ module vdec_tb #(
 
     clk_step();
     rst_n <= 1'b0;
+    reset_edge = cycle - 1;
     check_epoch <= check_epoch + 1;
     if (!resume) begin
       source_pause <= 1'b1;
       source_restart <= 0;
       source_epoch <= source_epoch + 1;
     end
+    check_latency(REG_STATUS, CORE_RESET_FLAG, CORE_RESET_FLAG, reset_edge, EVENT_LATENCY, "CORE_RESET after rst_n falls");
     read_register(REG_WIDTH, value);
     if (value != {16'd0, picture_width[0]})
       fail($sformatf("WIDTH reads %08x during a core reset, %0d was written", value, picture_width[0]));
@@ -1434,6 +1476,7 @@ module vdec_tb #(
   task automatic axil_held_round(input int held);
     logic [31:0] value;
     int beats;
+    longint release_edge;
 
     load_case("short_run");
     start_case(100, 100, base_seed);
@@ -1460,8 +1503,11 @@ module vdec_tb #(
     end
     repeat (200) clk_step();
 
+    // Released just after an axil_clk edge, the latest phase for the reset synchronizer
     axil_step();
     axil_rst_n <= 1'b1;
+    release_edge = cycle - 1;
+    check_latency(REG_PICTURES, 32'h0000_FFFF, held, release_edge, RELEASE_LATENCY, "PICTURES after the release of axil_rst_n");
     repeat (DRAIN_CYCLES) clk_step();
     expect_register(REG_PICTURES, held, $sformatf("PICTURES after %0d pictures decoded in an AXI reset", held));
     expect_status(32'd0, "after pictures decoded in an AXI reset");
@@ -1793,6 +1839,7 @@ module vdec_tb #(
     write_responses = 0;
     read_addresses = 0;
     read_responses = 0;
+    read_accept_cycle = 0;
     return_count = 0;
     bist_en_last = 1'b0;
     bist_en_before = 1'b0;
