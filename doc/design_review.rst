@@ -870,8 +870,11 @@ register value or flag in normal use was found.
        written.
      - minor
      - The interface document gives 24 ``clk`` cycles.
-     - The review's sweep of event offsets (not kept). The project's
-       bench waits 300 cycles and does not time the bound.
+     - The bench reads PICTURES back to back after each case's last
+       beat (worst 10 cycles) and after an AXI reset's release (28, at
+       the bound), and CORE_RESET after ``rst_n`` falls (9); each check
+       was seen to fail with its bound lowered (testbench notes, Event
+       latency). The worst offset of this case is not among them.
    * - L2
      - An AXI reset asserts within about 5 to 7 ``clk`` cycles after a
        picture finishes. The register block has counted it, but its
