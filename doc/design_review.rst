@@ -204,7 +204,8 @@ again against the statement of work and the specification alone.
        release by the formatter (2,472 at six lanes, 2,660 at five).
      - moderate
      - The count pass runs up to four packets ahead. The throughput
-       section now derives the period from the release loop.
+       section now explains the release loop and gives the measured
+       periods.
      - Workload figure for each ``N_LANES``, in ``runs/``.
    * - C3
      - Padding positions of line 1 are never written, so the vertical step

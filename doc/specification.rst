@@ -514,13 +514,24 @@ These do not simply overlap, because a region is only released when the
 formatter has finished its row. Line 0 of precinct ``n+1`` can land only
 once the formatter is done with row ``x[2n-3]``, and then line 0 (962
 cycles at a group a cycle), the 18 passes, the sweep and row ``x[2n+1]``
-(960 beats) follow before line 0 of ``n+3`` can land. Over two precincts
-that loop gives about 2,470 cycles a precinct with six lanes (3,100 samples
-per 1,000 cycles) and about 2,660 with five (2,890). With seven and eight
-lanes the unpacker and the formatter set the period at about 2,000 cycles.
-Bank conflicts on the half that takes line 0 of the next precinct while
-the sweep reads ``x[2n-2]`` from it add roughly 100 cycles. ``N_LANES`` is
-chosen from the workload figures at 5 to 8 lanes and the cell counts, as
+(960 beats) follow before line 0 of ``n+3`` can land. Bank conflicts on
+the half that takes line 0 of the next precinct while the sweep reads
+``x[2n-2]`` from it add to that loop. The periods measured with both ports
+at full rate on the 1920 x 64 and 1920 x 1080 workloads
+(``make workload-lanes``, lane periods run record) are:
+
+======= ==================== =========================== ===================
+lanes   cycles a precinct    samples per 1,000 cycles    first beat, cycles
+======= ==================== =========================== ===================
+5       2,973                2,583 and 2,583             5,092
+6       2,876 and 2,879      2,670 and 2,668             4,848
+7       2,856 and 2,858      2,689 and 2,687             4,832
+8       2,835 and 2,829      2,709 and 2,715             4,771
+======= ==================== =========================== ===================
+
+With both ports at full rate, the first beat of a 1920-wide picture leaves
+about 5,100 ``clk`` cycles, under three 1080p60 lines, after its first
+word. ``N_LANES`` is chosen from these figures and the cell counts, as
 recorded in ``runs/``.
 
 
