@@ -78,17 +78,19 @@ idwt-grt:
 # Global and detailed routing with antenna repair, then filler cells. Setup
 # reads worse on global-route estimates than after the tree or extraction, so
 # the repair there takes only the worst tenth of the failing endpoints.
-# Between the global route and the detailed route, a step of its own takes
-# the chains of rebuffer cells that the stage's repair strung out, each
-# chain's head aside (flow/scripts/grt_unchain.tcl): on the partition of
-# record's global route, setup -0.825 -> -0.710 ns and TNS -44.55 ->
-# -3.51 ns (run record of the partition's rebuffer chains). The step writes
-# the stage's database anew; it is redone when the stage's database is newer
-# than its mark.
+# With IDWT_UNCHAIN=1 a step of its own between the global route and the
+# detailed route takes the chains of rebuffer cells that the stage's repair
+# strung out, each chain's head aside (flow/scripts/grt_unchain.tcl), and
+# routes the design globally again. It is off: with the partition's leaf
+# buffers by their loads, its fresh global route took setup from -0.238 to
+# -1.054 ns and hold from -0.058 to -0.669 ns before its own repair (29
+# chained cells, rebuild run record). The step writes the stage's database
+# anew; it is redone when the stage's database is newer than its mark.
+IDWT_UNCHAIN ?= 0
 idwt-route:
 	$(call orfs,vdec_idwt) TNS_END_PERCENT=10 grt
 	R=$(FLOW_WORK)/vdec_idwt/results; \
-	if [ ! -f $$R/grt_unchain.done ] || [ $$R/5_1_grt.odb -nt $$R/grt_unchain.done ]; then \
+	if [ "$(IDWT_UNCHAIN)" = 1 ] && { [ ! -f $$R/grt_unchain.done ] || [ $$R/5_1_grt.odb -nt $$R/grt_unchain.done ]; }; then \
 	  rm -f $$R/grt_unchain.done; \
 	  $(call orfs,vdec_idwt) TNS_END_PERCENT=10 run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/grt_unchain.tcl RUN_LOG_NAME_STEM=5_1_grt_unchain || exit 1; \
 	  mv $$R/5_1_grt_unchained.odb $$R/5_1_grt.odb || exit 1; \
