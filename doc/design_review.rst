@@ -436,7 +436,11 @@ and the design documents, without running the flow, and then made (commit
 the first tree with the new pins the partition's pin was clocked at
 1.019 ns and the top's registers at 3.595 ns on average, so the
 partition's registers switch about 0.05 ns after the top's (top placement
-modes run record). F4 is closed by the pin plan and the floorplan check.
+modes run record). That figure rested on the partition's insertion delay
+of an older tree (2.62 ns). The rebuilt partition's is 3.13 ns, which the
+top now aims at; its pin is reached at 0.891 ns from the earliest tap
+against a target of 0.573 ns, so its registers switch about 0.32 ns after
+the top's (rebuild run record). F4 is closed by the pin plan and the floorplan check.
 F1 to F3 stay open until a routed top on these pins is timed.
 
 .. list-table::
