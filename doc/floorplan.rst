@@ -473,8 +473,12 @@ chain, each chain within 10% of the common length or at its partition
 chain's own length, no chain ending on a synchronizer's first stage).
 ``make -f flow/flow.mk floorplan-check-bad`` runs the same check on a copy
 spoilt in memory (a macro turned to R180, a pin moved to the south edge,
-one scan input cut) and succeeds only if the check fails. The partition is
-checked after the resize step and the top after global placement.
+one scan input cut) and succeeds only if the check fails on all three. CI
+runs both on the partition after the resize step. ``make signoff`` runs
+the whole check on the top (``make floorplan-top``) after A's global
+placement and on B's final database, each with a spoilt copy that
+mirrors one pin to the opposite edge (``bist_en`` for A, ``cs_valid`` for
+B) and must fail on that pin alone (``make floorplan-top-bad``).
 
 ======================== ====================================================
 target                   what it does
@@ -519,6 +523,8 @@ target                   what it does
                          placement
 ``floorplan-check``      both levels against the floorplan and scan targets
 ``floorplan-check-bad``  shows the check failing on a spoilt database
+``idwt-clock-lead``      the partition's insertion delay to its port
+                         registers, for ``PARTITION_CLOCK_LEAD``
 ``flow-clean``           removes both work folders
 ======================== ====================================================
 
