@@ -633,3 +633,48 @@ diagnosis and the fix.
      - 8 shorts (0 antenna nets)
      - -
      - ``2026-12-23_tree_layers_diodes``
+   * - idwt, 1f14162 sources, tree as built, clocks on every layer (6 threads)
+     - global route with its repair, stopped
+     - -0.478
+     - -4.0
+     - -0.845
+     - 160
+     - -
+     - -
+     - ``2026-12-24_rebuild_after_mends``
+   * - idwt, the same with the leaf buffers moved to their loads
+     - global route with its repair
+     - -0.238
+     - -0.7
+     - -0.058
+     - 150
+     - -
+     - -
+     - ``2026-12-24_rebuild_after_mends``
+   * - idwt, the same, rebuffer-chain step (29 cells), fresh global route
+     - before the step's own repair, stopped
+     - -1.054
+     - -12.55
+     - -0.669
+     - -
+     - -
+     - -
+     - ``2026-12-24_rebuild_after_mends``
+   * - idwt, the same, from the stage's own global route
+     - detailed route, stopped after pass 14
+     - -
+     - -
+     - -
+     - 150
+     - 567
+     - -
+     - ``2026-12-24_rebuild_after_mends``
+   * - top, 35fdbdb, on that partition's global-route views (8 threads)
+     - global route with repair over every endpoint
+     - -0.144
+     - -1.4
+     - met (+0.030 margin)
+     - 19
+     - -
+     - -
+     - ``2026-12-24_rebuild_after_mends``
