@@ -154,7 +154,10 @@ of the top of ``make signoff``'s run of f2ad133 that mean was 3.56 ns from
 the pin at the slow corner, and the partition's port registers sit at a
 mean of 3.00 ns inside the partition, behind its own clock pin (run record
 *make signoff of both steppings*). Those are estimates from the tree stage
-and the partition's sign-off run. The delivered figure comes with the views, whose clock-to-output
+and the partition's sign-off run. The partition rebuilt on the current
+sources measures 3.13 ns at its global route, which the top now aims its
+pin at (run record *rebuild after the mends*); no layout of the current
+sources has reached sign-off yet. The delivered figure comes with the views, whose clock-to-output
 arcs and input constraints include the insertion delay at each corner.
 
 The views assume a clock uncertainty between the chip and the block of
