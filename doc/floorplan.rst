@@ -196,7 +196,7 @@ Partition outline and macros
 ----------------------------
 
 The four row-store macros form two facing pairs stacked 96 um from the
-east core edge, with 120 um channels and a 1.92 um gap between the pairs. A word of the row store is spread over macros ``2 * (w & 1)``
+east core edge, with 140 um channels and a 1.92 um gap between the pairs. A word of the row store is spread over macros ``2 * (w & 1)``
 and ``2 * (w & 1) + 1``, so macros 0 and 2 hold bits 31:0 of the even and
 odd words and macros 1 and 3 bits 63:32. The lower channel takes macros 0
 and 2 and the upper channel 1 and 3, so the read mux and the write data of
@@ -209,7 +209,7 @@ there and over the stack (see the partition routing run record).
 
 The stack starts three rows (11.34 um) above the core's lower edge,
 so that the bottom Metal1 rail does not run into the lower macro. The
-stack is ``4 x 219.77 + 2 x 120 + 1.92 = 1,121.0 um`` high. The channels
+stack is ``4 x 219.77 + 2 x 140 + 1.92 = 1,161.0 um`` high. The channels
 were 70 um wide at first, like the top's, and global routing left 186
 overflows at the two mouths of the upper channel, which made every
 incremental route after repair run for over 20 minutes. At 100 um the
@@ -218,9 +218,12 @@ estimates took sign-off's capacitance scale; rebuilt with the scale, the
 placement's repair added about 60 buffers and the global route left 124
 overflows over the ends of the upper channel's macros, and the detailed
 route kept about 300 shorts to the macros' supply pins after 22 passes.
-At 120 um the same rebuild routes globally with none (make signoff run
-record). The lifting lanes sit west of the stack, next to the buffer
-client pins, and a band of 343 um north of the stack holds the control,
+At 120 um the same rebuild routed globally with none (make signoff run
+record), but the rebuild after the RTL mends left 150 overflows in the
+upper channel and its mouths and 567 shorts to the macros' supply shapes
+after 15 detailed passes; at 140 um it routes globally with none (rebuild
+run record). The lifting lanes sit west of the stack, next to the buffer
+client pins, and a band of about 250 um north of the stack holds the control,
 BIST and queue logic beside the north pins.
 
 The outline is sized from the flow's synthesis at ``N_LANES`` = 6 (commit

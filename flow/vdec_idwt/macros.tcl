@@ -1,8 +1,9 @@
 # Row-store macro placement
-# Channels of 120 um: at 100 um the rebuild with sign-off's capacitance
-# scale left 124 global-route overflows at the upper channel's mouths and
-# shorts that the detailed route did not clear (make signoff run record).
-set channel 120.0
+# Channels of 140 um: at 120 um the rebuild after the RTL mends left 150
+# global-route overflows in the upper channel and its mouths, and 567
+# shorts to the macros' supply shapes after 15 detailed passes; at 140 um
+# none (rebuild run record).
+set channel 140.0
 set back_gap 1.92
 set site_width 0.48
 set corridor 96.0
