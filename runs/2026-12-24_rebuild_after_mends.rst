@@ -86,9 +86,38 @@ the same place, the upper channel and its mouths (y = 700 to 1,000 um).
 The run with the tree as built had 160 overflows at its first global
 route, so the moved leaves do not cause the congestion. The partition of
 record (43 overflows, a clean route) had the same floorplan, so the
-difference lies in this placement. A probe with the upper and lower
-channels widened from 120 to 140 um, judged at the global route, was
-started at the end of the session.
+difference lies in this placement.
+
+Wider row-store channels
+------------------------
+
+A third partition, with both row-store channels widened from 120 to
+140 um (``flow/vdec_idwt/macros.tcl``, the stack 40 um taller, the north
+band about 250 um), was built from synthesis to the global route and then
+routed, at 6 threads. Its port registers' insertion delay at the global
+route is 3.099 ns, within 0.035 ns of the 3.13 ns that the top aims at.
+
+=============================== ================ ================
+                                channels 120 um  channels 140 um
+=============================== ================ ================
+global-route overflow           150              0
+setup after the stage's repair  -0.238 ns        -0.157 ns
+hold after the stage's repair   -0.058 ns        -0.256 ns
+detailed route, violations      567 after pass   0 after pass 4
+                                14, stopped
+=============================== ================ ================
+
+::
+
+  Total          1002119        396064           39.52%             0 /  0 /  0
+  [INFO DRT-0199]   Number of violations = 0.
+
+The route passes were 20,712, 9,015, 8,270, 164 and 0. Hold after the
+stage's repair stopped at a scan input of the vertical engine's previous
+row (``u_vlift/previous[53]`` SCD, -0.256 ns against the 0.03 ns
+margin), which the partition's ECO repairs on the extraction. The
+channels are now 140 um. Not run on this partition: the ECO, the final
+stage and sign-off.
 
 Top
 ---
@@ -118,15 +147,18 @@ repair, setup stood at -0.437 ns (``u_unpack/u_data/pkt_index[8]``, the
 unit split between two clusters, as on the trial top) with 1,351 hold
 buffers. At the global route, with repair over every failing endpoint,
 setup stood at -0.144 ns (``u_idwt/scan_in[2]``), hold met with 181 more
-buffers, 19 overflows and 238 diodes. The detailed route had reached
-23,335 violations after pass 1 (47,702 after pass 0) when the session's
-runs stopped.
+buffers, 19 overflows and 238 diodes. The detailed route ended its ten
+passes at 42 violations (47,702, 23,335, 21,237, 1,344, 314, 156, 142,
+124, then 68 and 42), and its first round of 20 more passes still stood
+at 42 when the session's runs stopped. The top was built on the 120 um
+partition's views; the partition's outline and pins are the same at
+140 um, so only its timing views change.
 
 Not run
 -------
 
-The partition's ECO and final stage, the top's final stage, sign-off of
-either level, B's ECO at either level, and the own checks on the new
-layouts apart from the top's floorplan check. The layouts of record stay
+The partition's ECO and final stage, the top's final stage and antenna
+loop, sign-off of either level, B's ECO at either level, and the own
+checks on the new layouts apart from the top's floorplan check. The layouts of record stay
 those of make signoff at f2ad133, whose databases were lost with the
 machine; they predate the RTL mends.

@@ -678,3 +678,21 @@ diagnosis and the fix.
      - -
      - -
      - ``2026-12-24_rebuild_after_mends``
+   * - top, the same run
+     - detailed route of 10 passes, then a round of 20 (stopped)
+     - -
+     - -
+     - -
+     - 19
+     - 42
+     - -
+     - ``2026-12-24_rebuild_after_mends``
+   * - idwt, row-store channels 140 um (7199a96 settings, 6 threads)
+     - global route with its repair, detailed route clean after pass 4
+     - -0.157
+     - -0.2
+     - -0.256
+     - 0
+     - 0
+     - -
+     - ``2026-12-24_rebuild_after_mends``
