@@ -119,12 +119,21 @@ final = R=$(FLOW_WORK)/$(1)/results; \
 idwt-final: idwt-eco
 	$(call final,vdec_idwt)
 
+# Router violations that the antenna loop's route leaves are cleared by
+# routing the nets that its report names again, all together
+# (flow/scripts/route_clear.tcl), which writes 5_route.odb anew: on the
+# rebuilt top 28 stood through the loop's three rounds (rebuild run record)
+clear = if grep -q '^violation type' $(FLOW_WORK)/$(2)/reports/5_eco_antenna_drc.rpt; then \
+	  $(call orfs_at,$(1),$(2)) $(3) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_clear.tcl RUN_LOG_NAME_STEM=5_6_route_clear || exit 1; \
+	fi
+
 # The ECO is redone when the router's database is newer than its mark
 eco = R=$(FLOW_WORK)/$(1)/results; \
 	if [ ! -f $$R/eco.done ] || [ $$R/5_3_fillcell.odb -nt $$R/eco.done ]; then \
 	  rm -f $$R/eco.done; \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas || exit 1; \
+	  $(call clear,$(1),$(1)); \
 	  touch $$R/eco.done; \
 	fi
 
@@ -272,7 +281,9 @@ TOP_CONTINUE_ROUNDS ?= 20 30 60
 # nets run record). On the top of f2ad133 the loop's first repair stopped
 # the tool (signal 11 in RepairAntennas::setDiodeLoc, 129 nets), and the
 # flow then goes on with the router's database, whose antenna nets the
-# sign-off check lists (make signoff of both steppings run record).
+# sign-off check lists (make signoff of both steppings run record). The
+# router violations that the loop's route leaves are cleared after it
+# (clear, above).
 TOP_ANTENNA_ROUNDS ?= 3
 top-route-continue: top-route
 	R=$(FLOW_WORK)/vdec_top/results; \
@@ -294,6 +305,7 @@ top-route-continue: top-route
 	  $(call orfs,vdec_top) do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
 	  $(call orfs,vdec_top) VDEC_ECO_ANTENNA_IN=5_2_route.odb VDEC_ECO_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_antennas \
+	    && { $(call clear,vdec_top,vdec_top); } \
 	    || echo "top-route-continue: the antenna loop stopped (logs/5_5_antennas.log), so 5_route.odb stays the router's with the fillers"; \
 	  touch $$R/route_continue.done; \
 	fi
@@ -374,6 +386,7 @@ b_eco = A=$(FLOW_WORK)/$(1)/results; B=$(FLOW_WORK)/$(1)_b/results; \
 	  $(call orfs_at,$(1),$(1)_b) $(2) \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas \
 	    || { echo "b_eco: the antenna loop stopped (logs/5_5_eco_antennas.log)"; exit 1; }; \
+	  $(call clear,$(1),$(1)_b,$(2)); \
 	  $(call orfs_at,$(1),$(1)_b) $(2) do-finish do-gds || exit 1; \
 	  touch $$B/eco.done; \
 	fi
