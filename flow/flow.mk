@@ -119,12 +119,18 @@ final = R=$(FLOW_WORK)/$(1)/results; \
 idwt-final: idwt-eco
 	$(call final,vdec_idwt)
 
-# Router violations that the antenna loop's route leaves are cleared by
-# routing the nets that its report names again, all together
-# (flow/scripts/route_clear.tcl), which writes 5_route.odb anew: on the
-# rebuilt top 28 stood through the loop's three rounds (rebuild run record)
+# Router violations that the antenna loop's route leaves are cleared by a
+# new router session on the loop's database (flow/scripts/route_continue.tcl,
+# CLEAR_PASSES passes at most), which writes 5_route.odb with the fillers.
+# On the rebuilt top 28 shorts at the partition's north-west corner stood
+# through the loop's three rounds, whose last passes gave up on them; the
+# new session's first pass cleared them. Routing again every net whose
+# guides crossed them stood at 70 after seven passes (rebuild run record).
+CLEAR_PASSES ?= 20
 clear = if grep -q '^violation type' $(FLOW_WORK)/$(2)/reports/5_eco_antenna_drc.rpt; then \
-	  $(call orfs_at,$(1),$(2)) $(3) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_clear.tcl RUN_LOG_NAME_STEM=5_6_route_clear || exit 1; \
+	  $(call orfs_at,$(1),$(2)) $(3) VDEC_ROUTE_CONTINUE_ITERATIONS=$(CLEAR_PASSES) VDEC_ROUTE_CONTINUE_IN=5_4_eco_antenna_drt.odb \
+	    VDEC_ROUTE_CONTINUE_OUT=5_route.odb VDEC_ROUTE_CONTINUE_FILL=1 \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl RUN_LOG_NAME_STEM=5_6_route_clear || exit 1; \
 	fi
 
 # The ECO is redone when the router's database is newer than its mark
