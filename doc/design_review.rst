@@ -437,10 +437,12 @@ the first tree with the new pins the partition's pin was clocked at
 1.019 ns and the top's registers at 3.595 ns on average, so the
 partition's registers switch about 0.05 ns after the top's (top placement
 modes run record). That figure rested on the partition's insertion delay
-of an older tree (2.62 ns). The rebuilt partition's is 3.13 ns, which the
-top now aims at; its pin is reached at 0.891 ns from the earliest tap
-against a target of 0.573 ns, so its registers switch about 0.32 ns after
-the top's (rebuild run record). F4 is closed by the pin plan and the floorplan check.
+of an older tree (2.62 ns). The top of record aims at 3.13 ns, from the
+global route of the partition it was first built on; the partition of
+record measures 3.096 ns on its final extraction. The top's pin is reached
+at 0.891 ns from the earliest tap against a target of 0.573 ns, so the
+partition's registers switch about 0.28 ns after the top's (rebuild and
+layouts after the mends run records). F4 is closed by the pin plan and the floorplan check.
 F1 to F3 stay open until a routed top on these pins is timed.
 
 .. list-table::

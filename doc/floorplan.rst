@@ -388,21 +388,23 @@ within 400 um of its pins and aimed at ``COLUMN_CLOCK_LEAD`` (1.2 ns),
 since the banks take their inputs from the request flops beside their
 pins and their setup time is negative. The partition's pin is aimed at
 ``PARTITION_CLOCK_LEAD`` (3.13 ns), the partition's own insertion delay
-to its port registers at the slow corner, measured on the partition that
-is laid out with the top (``make idwt-clock-lead``), so that its
-registers see the edge with the top's. The hook taps only nets of the
+to its port registers at the slow corner (``make idwt-clock-lead``), so
+that its registers see the edge with the top's. The figure was measured
+at the global route of the partition the top was first built on; the
+partition of record measures 3.096 ns on its final extraction, 0.034 ns
+less (layouts after the mends run record). The hook taps only nets of the
 macros' own clock. The taps near the channels all lie late in the tree, so
 only one channel leads by the full amount and hold repair makes up the
 rest.
 
 The clock ports sit on the east edge just north of the partition. A
 branch whose tap lies more than 400 um from its pins gets
-``sg13g2_buf_16`` repeaters about 400 um apart. On the rebuilt top's tree
-the partition's pin sees the edge at 0.891 ns at the slow corner, from
-the earliest tap (the net after the port's buffer), against a target of
-0.573 ns and a mean of 3.703 ns at the top's registers, so the
-partition's port registers switch about 0.32 ns after the top's (tree
-stage's estimate, rebuild run record). Reaching the target needs a tap on
+``sg13g2_buf_16`` repeaters about 400 um apart. On the tree of the top of
+record the partition's pin sees the edge at 0.891 ns at the slow corner,
+from the earliest tap (the net after the port's buffer), against a target
+of 0.573 ns and a mean of 3.703 ns at the top's registers; with the
+partition of record's 3.096 ns its port registers switch about 0.28 ns
+after the top's (tree stage's estimate, rebuild run record). Reaching the target needs a tap on
 the port's own net, which the hook does not take.
 
 ``axil_clk`` has a tree of its own, much shallower than ``clk``'s, and

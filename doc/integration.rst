@@ -154,10 +154,12 @@ of the top of ``make signoff``'s run of f2ad133 that mean was 3.56 ns from
 the pin at the slow corner, and the partition's port registers sit at a
 mean of 3.00 ns inside the partition, behind its own clock pin (run record
 *make signoff of both steppings*). Those are estimates from the tree stage
-and the partition's sign-off run. The partition rebuilt on the current
-sources measures 3.13 ns at its global route, which the top now aims its
-pin at (run record *rebuild after the mends*); no layout of the current
-sources has reached sign-off yet. The delivered figure comes with the views, whose clock-to-output
+and the partition's sign-off run. On the layouts of
+record (current RTL) the partition's insertion delay to its port
+registers is 3.096 ns at the slow corner on its final extraction, and its
+sign-off run puts their mean at 2.975 ns; the top aims the partition's pin
+at 3.13 ns, from an earlier partition's global route (run record
+*layouts after the mends*). Neither level is signed off. The delivered figure comes with the views, whose clock-to-output
 arcs and input constraints include the insertion delay at each corner.
 
 The views assume a clock uncertainty between the chip and the block of

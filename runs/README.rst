@@ -696,3 +696,21 @@ diagnosis and the fix.
      - 0
      - -
      - ``2026-12-24_rebuild_after_mends``
+   * - idwt, 7199a96
+     - final and sign-off (ECO, antenna loop; channels 140 um)
+     - -0.581
+     - -5.398
+     - -0.203
+     - 0
+     - 0
+     - 761,634
+     - ``2026-12-24_layouts_after_mends``
+   * - top, 9f6d2e2
+     - final and sign-off (continued route, antenna loop, clearing session)
+     - -3.407
+     - -20.33
+     - -0.064
+     - 19
+     - 0
+     - -
+     - ``2026-12-24_layouts_after_mends``

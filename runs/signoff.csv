@@ -1,18 +1,19 @@
 name,figure,value
 vdec_idwt,bench_cycles,100297
+vdec_idwt,bench_first_beat_cycles,5092
 vdec_idwt,bench_out_samples_per_kcycle,2583
-vdec_idwt,cell_area_um2,760036
+vdec_idwt,cell_area_um2,761634
 vdec_idwt,core_area_um2,1.70118e+06
 vdec_idwt,die_area_um2,1.76203e+06
 vdec_idwt,excepted_endpoints,0
-vdec_idwt,exceptions,4
-vdec_idwt,hold_slack_ns,-0.010542
+vdec_idwt,exceptions,5
+vdec_idwt,hold_slack_ns,-0.202927
 vdec_idwt,period_ns,8.333
-vdec_idwt,power_mw,41.9661
-vdec_idwt,setup_slack_ns,-0.973604
+vdec_idwt,power_mw,42.0897
+vdec_idwt,setup_slack_ns,-0.580794
 vdec_idwt,synth_cells,28565
 vdec_idwt,timed_endpoints,41304
-vdec_idwt,wire_length_um,3.03379e+06
+vdec_idwt,wire_length_um,2.94611e+06
 vdec_idwt_b,bench_cycles,100297
 vdec_idwt_b,bench_out_samples_per_kcycle,2583
 vdec_idwt_b,cell_area_um2,764465

@@ -75,7 +75,13 @@ proc vdec_hold_fallback {} {
     global_route -start_incremental
     foreach entry $todo {
       lassign $entry pin name hold setup cells
-      set loc [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      # At the pin itself: a macro's location is its corner, and on the top
+      # of c5a76dc 107 of 245 cells so placed stood 570 to 970 um from
+      # their bank macro's pin on its bottom edge, each driving that wire
+      # (up to 561 fF, 4.9 ns of slew, setup -3.41 ns; layouts after the
+      # mends run record)
+      set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+      set loc [list [$pin_box xMin] [$pin_box yMin]]
       # Database edits, since insert_buffer legalizes through a placer this
       # session has not set up (it stopped on a division by zero) and the
       # timer's make_net left a net it could not find by name. The chain
