@@ -202,9 +202,10 @@ moves the cells farther than 50 um from their pins, and the antenna diodes
 beside their inputs, to the pins, legalizes them alone, reroutes their
 214 nets on an incremental global route, and routes them. Its first run
 on the top of record moved 107 cells and 60 diodes, left the farthest
-cell 375.6 um from its pin after legalization, and its route stood at 3
-violations after its later passes when this record was written; it has
-not reached a final stage or sign-off.
+cell 375.6 um from its pin after legalization, and its route went 1,947, 405, 319, 87, 3, 3 and 0 violations in seven
+passes, with 9 antenna nets left (the loop's 25 before it), and it wrote
+``5_route_hold_move.odb``. That database has not reached a final stage,
+extraction or sign-off, so its timing is not known.
 
 The macros check compares the partition's LEF that the top's database
 holds (the early views of the 120 um partition's global route, with which
