@@ -17,7 +17,7 @@ report = $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place
   QT_QPA_PLATFORM=offscreen RUN_LOG_NAME_STEM=report_$(2)
 
 .PHONY: rtl-snapshot idwt-lanes idwt-synth idwt-place idwt-repair idwt-tree idwt-grt idwt-route idwt-eco idwt-final idwt-report idwt-abstract idwt-clock-lead
-.PHONY: top-synth top-place top-repair top-tree top-grt top-grt-probe top-route top-route-continue top-eco top-final top-report top-spef top-abstract
+.PHONY: top-synth top-place top-repair top-tree top-grt top-grt-probe top-route top-route-continue top-post-route top-eco top-final top-report top-spef top-abstract
 .PHONY: floorplan-check floorplan-check-bad flow-clean unit-table
 
 # Only files whose content changed are replaced, so that the flow's date
@@ -336,7 +336,39 @@ top-eco: top-route-continue
 	  touch $$R/eco.done; \
 	fi
 
-top-final: top-route-continue
+# After the route, three steps on the routed top, each redone when the one
+# before it is newer than its mark: the hold fallback's delay cells taken to
+# the pins they feed (flow/scripts/hold_fb_move.tcl), the partition's LEF as
+# its results now hold it put in (flow/scripts/partition_lef.tcl, a DEF
+# written and read back without the fillers), then the antenna loop and the
+# clearing session, which write 5_route.odb for the final stage.
+top-post-route: top-route-continue
+	R=$(FLOW_WORK)/vdec_top/results; \
+	if [ ! -f $$R/hold_move.done ] || [ $$R/route_continue.done -nt $$R/hold_move.done ]; then \
+	  rm -f $$R/hold_move.done; \
+	  $(call orfs,vdec_top) VDEC_HOLD_MOVE_IN=5_route.odb VDEC_HOLD_MOVE_OUT=5_route_hold_move.odb \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/hold_fb_move.tcl RUN_LOG_NAME_STEM=5_6_hold_move || exit 1; \
+	  touch $$R/hold_move.done; \
+	fi; \
+	if [ ! -f $$R/partition_lef.done ] || [ $$R/hold_move.done -nt $$R/partition_lef.done ] \
+	  || [ $(IDWT_RESULTS)/vdec_idwt.lef -nt $$R/partition_lef.done ]; then \
+	  rm -f $$R/partition_lef.done; \
+	  for phase in def db; do \
+	    $(call orfs,vdec_top) VDEC_PARTITION_LEF_PHASE=$$phase VDEC_PARTITION_LEF_IN=5_route_hold_move.odb \
+	      VDEC_PARTITION_LEF_OUT=5_route_partition.odb \
+	      run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/partition_lef.tcl RUN_LOG_NAME_STEM=5_6_partition_lef_$$phase || exit 1; \
+	  done; \
+	  touch $$R/partition_lef.done; \
+	fi; \
+	if [ ! -f $$R/post_route.done ] || [ $$R/partition_lef.done -nt $$R/post_route.done ]; then \
+	  rm -f $$R/post_route.done; \
+	  $(call orfs,vdec_top) VDEC_ECO_ANTENNA_IN=5_route_partition.odb VDEC_ECO_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_6_antennas || exit 1; \
+	  $(call clear,vdec_top,vdec_top); \
+	  touch $$R/post_route.done; \
+	fi
+
+top-final: top-post-route
 	$(call final,vdec_top)
 
 # The viewer leaves out cells smaller than a few pixels, so the top needs the wider picture
