@@ -387,7 +387,9 @@ paths-%:
 # folder of its own; A's folders are only read. Setup is repaired as well,
 # unchanged cells stay locked while the new ones are legalized, and the
 # tree gets no repeaters, since B keeps A's clock tree. The top's
-# ECO runs on the B partition's views. Redone when A's final database is
+# ECO runs on the B partition's views, with the B partition's LEF put into
+# A's top first (flow/scripts/partition_lef.tcl), since the partition's ECO
+# can move its obstructions' edge. Redone when A's final database is
 # newer than the mark.
 #
 # The route is B_REROUTE's. With changed, unchanged cells stay locked and
@@ -413,6 +415,13 @@ b_eco = A=$(FLOW_WORK)/$(1)/results; B=$(FLOW_WORK)/$(1)_b/results; \
 	  cp $$A/6_final.odb $$B/5_b_start.odb && cp $$A/6_final.sdc $$B/5_route.sdc && cp $$A/6_final.sdc $$B/5_1_grt.sdc && \
 	  cp $$A/clock_period.txt $$B/ || exit 1; \
 	  if [ -f $$A/scan_chains.txt ]; then cp $$A/scan_chains.txt $$B/; fi; \
+	  if [ "$(1)" = vdec_top ]; then \
+	    for phase in def db; do \
+	      $(call orfs_at,$(1),$(1)_b) $(2) VDEC_PARTITION_LEF_PHASE=$$phase VDEC_PARTITION_LEF_IN=5_b_start.odb \
+	        VDEC_PARTITION_LEF_OUT=5_b_start.odb \
+	        run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/partition_lef.tcl RUN_LOG_NAME_STEM=5_b_partition_lef_$$phase || exit 1; \
+	    done; \
+	  fi; \
 	  $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_IN=5_b_start.odb VDEC_ECO_REROUTE=$(B_REROUTE) VDEC_ECO_LOCK=1 SLEW_MARGIN=$(B_SLEW_MARGIN) \
 	    VDEC_ECO_NEIGHBOURS=$(B_NEIGHBOURS) VDEC_ECO_CLOCK_REPEATERS= VDEC_ECO_ANTENNAS=0 VDEC_SDC_EXTRA=$(FLOW_ROOT)/sdc/$(1)_b.sdc \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
