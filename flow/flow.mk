@@ -398,13 +398,20 @@ paths-%:
 # or resized cells) that route stood at 326 violations, mostly Metal2
 # shorts, after 13 passes of 3.5 minutes at 4 threads, as the route of the
 # changed nets alone had stood at 161 (changed-nets ECO run record). So B
-# routes every wire again along the incremental global route's guides, as
-# A's partition ECO does, until the changed-nets route ends clean.
+# routes every wire of the partition again along the incremental global
+# route's guides, as A's partition ECO does. The top's 75,000 nets are not
+# (B_REROUTE_vdec_top): every wire again began at 102,824 violations there
+# and would not end within a session (top ECO run record), while the
+# hold-cell move on the top of record, which routed only the moved cells'
+# nets among the kept wires, ended clean in seven passes (layouts after the
+# mends run record). The router's session after the ECO, the antenna loop
+# and the clearing session take what the changed-nets route leaves.
 # Antennas wait for the loop after the detailed route: the repair on the
 # ECO's global route routes its nets again without leave for congestion,
 # and the router then refused every guide (DRT-0352 on the partition of
 # d65491e, after 30 diodes).
 B_REROUTE ?= guides
+B_REROUTE_vdec_top ?= changed
 B_NEIGHBOURS ?= 1
 # B repairs transition to its own 0.8 ns limit with a small margin for the
 # changed routes, not to A's flow target a third inside it
@@ -422,7 +429,7 @@ b_eco = A=$(FLOW_WORK)/$(1)/results; B=$(FLOW_WORK)/$(1)_b/results; \
 	        run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/partition_lef.tcl RUN_LOG_NAME_STEM=5_b_partition_lef_$$phase || exit 1; \
 	    done; \
 	  fi; \
-	  $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_IN=5_b_start.odb VDEC_ECO_REROUTE=$(B_REROUTE) VDEC_ECO_LOCK=1 SLEW_MARGIN=$(B_SLEW_MARGIN) \
+	  $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_IN=5_b_start.odb VDEC_ECO_REROUTE=$(or $(B_REROUTE_$(1)),$(B_REROUTE)) VDEC_ECO_LOCK=1 SLEW_MARGIN=$(B_SLEW_MARGIN) \
 	    VDEC_ECO_NEIGHBOURS=$(B_NEIGHBOURS) VDEC_ECO_CLOCK_REPEATERS= VDEC_ECO_ANTENNAS=0 VDEC_SDC_EXTRA=$(FLOW_ROOT)/sdc/$(1)_b.sdc \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
 	  if [ -n "$(3)" ]; then \
