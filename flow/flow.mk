@@ -339,9 +339,14 @@ top-eco: top-route-continue
 # After the route, three steps on the routed top, each redone when the one
 # before it is newer than its mark: the hold fallback's delay cells taken to
 # the pins they feed (flow/scripts/hold_fb_move.tcl), the partition's LEF as
-# its results now hold it put in (flow/scripts/partition_lef.tcl, a DEF
-# written and read back without the fillers), then the antenna loop and the
-# clearing session, which write 5_route.odb for the final stage.
+# its results now hold it put in, with the fillers out
+# (flow/scripts/partition_lef.py), then a new router session that repairs
+# what the partition's obstructions meet and puts the fillers back
+# (flow/scripts/route_continue.tcl, CLEAR_PASSES passes at most), which
+# writes 5_route.odb for the final stage. No antenna loop follows: on the
+# top of record its three rounds took the move's 9 antenna nets to 1 and
+# left 32 router violations, 14 of which a clearing session kept through
+# 13 passes (post-route run record).
 top-post-route: top-route-continue
 	R=$(FLOW_WORK)/vdec_top/results; \
 	if [ ! -f $$R/hold_move.done ] || [ $$R/route_continue.done -nt $$R/hold_move.done ]; then \
@@ -353,18 +358,15 @@ top-post-route: top-route-continue
 	if [ ! -f $$R/partition_lef.done ] || [ $$R/hold_move.done -nt $$R/partition_lef.done ] \
 	  || [ $(IDWT_RESULTS)/vdec_idwt.lef -nt $$R/partition_lef.done ]; then \
 	  rm -f $$R/partition_lef.done; \
-	  for phase in def db; do \
-	    $(call orfs,vdec_top) VDEC_PARTITION_LEF_PHASE=$$phase VDEC_PARTITION_LEF_IN=5_route_hold_move.odb \
-	      VDEC_PARTITION_LEF_OUT=5_route_partition.odb \
-	      run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/partition_lef.tcl RUN_LOG_NAME_STEM=5_6_partition_lef_$$phase || exit 1; \
-	  done; \
+	  $(call orfs,vdec_top) VDEC_PARTITION_LEF_IN=5_route_hold_move.odb VDEC_PARTITION_LEF_OUT=5_route_partition.odb \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/partition_lef.py RUN_LOG_NAME_STEM=5_6_partition_lef || exit 1; \
 	  touch $$R/partition_lef.done; \
 	fi; \
 	if [ ! -f $$R/post_route.done ] || [ $$R/partition_lef.done -nt $$R/post_route.done ]; then \
 	  rm -f $$R/post_route.done; \
-	  $(call orfs,vdec_top) VDEC_ECO_ANTENNA_IN=5_route_partition.odb VDEC_ECO_ANTENNA_ROUNDS=$(TOP_ANTENNA_ROUNDS) \
-	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_6_antennas || exit 1; \
-	  $(call clear,vdec_top,vdec_top); \
+	  $(call orfs,vdec_top) VDEC_ROUTE_CONTINUE_ITERATIONS=$(CLEAR_PASSES) VDEC_ROUTE_CONTINUE_IN=5_route_partition.odb \
+	    VDEC_ROUTE_CONTINUE_OUT=5_route.odb VDEC_ROUTE_CONTINUE_FILL=1 \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl RUN_LOG_NAME_STEM=5_6_post_route || exit 1; \
 	  touch $$R/post_route.done; \
 	fi
 
@@ -388,7 +390,7 @@ paths-%:
 # unchanged cells stay locked while the new ones are legalized, and the
 # tree gets no repeaters, since B keeps A's clock tree. The top's
 # ECO runs on the B partition's views, with the B partition's LEF put into
-# A's top first (flow/scripts/partition_lef.tcl), since the partition's ECO
+# A's top first (flow/scripts/partition_lef.py), since the partition's ECO
 # can move its obstructions' edge. Redone when A's final database is
 # newer than the mark.
 #
@@ -423,11 +425,8 @@ b_eco = A=$(FLOW_WORK)/$(1)/results; B=$(FLOW_WORK)/$(1)_b/results; \
 	  cp $$A/clock_period.txt $$B/ || exit 1; \
 	  if [ -f $$A/scan_chains.txt ]; then cp $$A/scan_chains.txt $$B/; fi; \
 	  if [ "$(1)" = vdec_top ]; then \
-	    for phase in def db; do \
-	      $(call orfs_at,$(1),$(1)_b) $(2) VDEC_PARTITION_LEF_PHASE=$$phase VDEC_PARTITION_LEF_IN=5_b_start.odb \
-	        VDEC_PARTITION_LEF_OUT=5_b_start.odb \
-	        run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/partition_lef.tcl RUN_LOG_NAME_STEM=5_b_partition_lef_$$phase || exit 1; \
-	    done; \
+	    $(call orfs_at,$(1),$(1)_b) $(2) VDEC_PARTITION_LEF_IN=5_b_start.odb VDEC_PARTITION_LEF_OUT=5_b_start.odb \
+	      run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/partition_lef.py RUN_LOG_NAME_STEM=5_b_partition_lef || exit 1; \
 	  fi; \
 	  $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_IN=5_b_start.odb VDEC_ECO_REROUTE=$(or $(B_REROUTE_$(1)),$(B_REROUTE)) VDEC_ECO_LOCK=1 SLEW_MARGIN=$(B_SLEW_MARGIN) \
 	    VDEC_ECO_NEIGHBOURS=$(B_NEIGHBOURS) VDEC_ECO_CLOCK_REPEATERS= VDEC_ECO_ANTENNAS=0 VDEC_SDC_EXTRA=$(FLOW_ROOT)/sdc/$(1)_b.sdc \
