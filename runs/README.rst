@@ -714,3 +714,39 @@ diagnosis and the fix.
      - 0
      - -
      - ``2026-12-24_layouts_after_mends``
+   * - top, 9f6d2e2, post-route stage, first form (DEF read back)
+     - hold-cell move, LEF by DEF, antenna loop, clearing session; sign-off stopped
+     - -0.644
+     - -9.86
+     - -0.064
+     - -
+     - 14
+     - -
+     - ``2026-12-24_post_route_and_b``
+   * - top, 9f6d2e2, post-route stage (e6361fc flow)
+     - hold-cell move, LEF swap, router session, final and sign-off
+     - -1.672
+     - -12.56
+     - -0.064
+     - -
+     - 0
+     - -
+     - ``2026-12-24_post_route_and_b``
+   * - idwt B, 7199a96 partition (e6361fc flow, 8 threads)
+     - ECO, route of every wire, antenna loop, final and sign-off
+     - -0.195
+     - -1.68
+     - +0.011
+     - -
+     - 0
+     - 765,131
+     - ``2026-12-24_post_route_and_b``
+   * - top B, on the post-route top (e6361fc flow, 5 threads)
+     - ECO repaired; route of the changed nets, first pass, stopped
+     - -0.227 (before route)
+     - -3.36
+     - +0.030
+     - -
+     - 62,867
+     - -
+     - ``2026-12-24_post_route_and_b``
