@@ -122,10 +122,11 @@ chip's own choice. The block's static IR-drop limit is 3% per rail, 2% in
 the top level and 1% inside the partition, counted from the TopMetal1
 stripes down, so the drop in the chip's grid above them is not part of it.
 
-From the workload's activity the sign-off power check gives 172.04 mW for
+From the workload's activity the sign-off power check gives 173.96 mW for
 the top level of A, where the partition is counted through its Liberty
-view only, and 41.97 mW for the partition in its own run (``make
-signoff``'s run of f2ad133; README, Targets and results).
+view only, and 42.09 mW for the partition in its own run (the layouts of
+record; run records *layouts after the mends* and *post-route stage and
+B*).
 
 
 Clocks
@@ -165,9 +166,10 @@ arcs and input constraints include the insertion delay at each corner.
 The views assume a clock uncertainty between the chip and the block of
 0.25 ns for setup and, for hold, the stepping's figure in the table of
 Steppings A and B. The spread of the block's own port registers around
-the mean is judged by sign-off's port skew check. The top of
-``make signoff``'s run of f2ad133 meets it in both modes (run record
-*make signoff of both steppings*).
+the mean is judged by sign-off's port skew check. On A's top of record
+one of its 391 port registers (a bank's read data register) is 0.585 ns
+from the mean in functional mode, against a limit of 0.5 ns (run record
+*post-route stage and B*).
 
 
 Port budgets
