@@ -407,7 +407,11 @@ paths-%:
 # hold-cell move on the top of record, which routed only the moved cells'
 # nets among the kept wires, ended clean in seven passes (layouts after the
 # mends run record). The router's session after the ECO, the antenna loop
-# and the clearing session take what the changed-nets route leaves.
+# and the clearing session are to take what the changed-nets route leaves.
+# Its first run, on the top after its post-route stage (1,150 cells new or
+# resized, 13,349 nets with the 1 um neighbours'), stood at 62,867
+# violations after a first pass of 24 minutes and was stopped (post-route
+# and B run record); the route without the neighbours is not yet tried.
 # Antennas wait for the loop after the detailed route: the repair on the
 # ECO's global route routes its nets again without leave for congestion,
 # and the router then refused every guide (DRT-0352 on the partition of
