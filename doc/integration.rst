@@ -203,7 +203,8 @@ ports                                         edge  clock      input (ns)    out
 
 Scan shift mode (``scan_mode`` and ``scan_en`` held high, both clocks at
 25 MHz): every input and output gets 10 ns of the 40 ns period, with a
-minimum of 0.
+minimum of 0, at the clock the table gives it (the AXI4-Lite ports and
+``axil_rst_n`` at ``axil_clk``, every other port at ``clk``).
 
 In both modes the constraints take an ``sg13g2_buf_4`` driving every
 input, 20 fF on every output, the stepping's transition limit and derates of 0.95 early and 1.05 late on cells and
@@ -304,11 +305,12 @@ Open misses
 Neither stepping of the block is signed off. The README (Status and
 Closed and open) holds the figures and causes of every miss below.
 
-* Setup slack at both levels of A, and at both levels of B after its ECO.
-* Hold at the top of A (fast corner and shift mode).
-* Transition at both levels of A against 1.2 ns and of B against 0.8 ns.
+* Setup slack at both levels of A, and at B's partition after its ECO.
+* Hold at the top of A (fast corner) and on a scan input of A's partition.
+* Transition at both levels of A against 1.2 ns and of B's partition
+  against 0.8 ns, and capacitance at the top of A.
 * Clock slew and port skew inside the partition (its gated FIFO entries),
-  and clock slew on two pins of the top.
-* Antenna ratio at the top (129 nets in A) and on one net of B's
-  partition.
+  and port skew on one register of the top.
+* Antenna ratio at the top of A (9 nets).
+* B's top, which is not yet laid out.
 * The top's levels check, which waits on the partition's own sign-off.
