@@ -396,51 +396,63 @@ paths-%:
 #
 # The route is B_REROUTE's. With changed, unchanged cells stay locked and
 # only the changed nets, and those of the cells within B_NEIGHBOURS um of a
-# new or moved cell, are routed again; on the partition of d65491e (758 new
-# or resized cells) that route stood at 326 violations, mostly Metal2
-# shorts, after 13 passes of 3.5 minutes at 4 threads, as the route of the
-# changed nets alone had stood at 161 (changed-nets ECO run record). So B
-# routes every wire of the partition again along the incremental global
-# route's guides, as A's partition ECO does. The top's 75,000 nets are not
-# (B_REROUTE_vdec_top): every wire again began at 102,824 violations there
-# and would not end within a session (top ECO run record), while the
-# hold-cell move on the top of record, which routed only the moved cells'
-# nets among the kept wires, ended clean in seven passes (layouts after the
-# mends run record). The router's session after the ECO, the antenna loop
-# and the clearing session are to take what the changed-nets route leaves.
-# Its first run, on the top after its post-route stage (1,150 cells new or
-# resized, 13,349 nets with the 1 um neighbours'), stood at 62,867
-# violations after a first pass of 24 minutes and was stopped (post-route
-# and B run record); the route without the neighbours is not yet tried.
-# Antennas wait for the loop after the detailed route: the repair on the
-# ECO's global route routes its nets again without leave for congestion,
-# and the router then refused every guide (DRT-0352 on the partition of
-# d65491e, after 30 diodes).
+# new or moved cell, are routed again; with guides every wire is routed
+# again along the incremental global route's guides. On the partition of
+# d65491e (758 new or resized cells) the changed route stood at 326
+# violations, mostly Metal2 shorts, after 13 passes, as the route of the
+# changed nets alone had stood at 161 (changed-nets ECO run record), so B's
+# partition routes every wire. On the top after its post-route stage
+# (1,150 cells new or resized) the changed route stood at 62,867 violations
+# after its first pass with the 1 um neighbours (post-route and B run
+# record); without them it went from 40,919 to 1,162 in eleven passes,
+# nearly all Metal2 shorts at kept wires, and each round that routed the
+# named kept nets again began near 16,400 and came back to about 1,170.
+# Every wire along the guides went from 57,914 to 450 in ten passes, the
+# course of A's own route, so the top routes every wire too (shift
+# constraints and B top run record).
 B_REROUTE ?= guides
-B_REROUTE_vdec_top ?= changed
 B_NEIGHBOURS ?= 1
 # B repairs transition to its own 0.8 ns limit with a small margin for the
 # changed routes, not to A's flow target a third inside it
 B_SLEW_MARGIN ?= 5
+# Each step of B's ECO leaves a mark in its results folder, so that a run
+# stopped part way goes on from the last database written: the ECO and its
+# route (eco_route.done), then the router's continuation in chunks of
+# $(3) passes, each written to 5_4_eco_continue_N.odb (eco_continue_N.done),
+# until a chunk ends with no violation or $(4) chunks have run, then the
+# antenna loop, the clearing session and the final stage (eco.done). All is
+# redone when A's final database is newer than the ECO's mark.
 b_eco = A=$(FLOW_WORK)/$(1)/results; B=$(FLOW_WORK)/$(1)_b/results; \
 	if [ ! -f $$B/eco.done ] || [ $$A/6_final.odb -nt $$B/eco.done ]; then \
-	  rm -rf $(FLOW_WORK)/$(1)_b; mkdir -p $$B || exit 1; \
-	  cp $$A/6_final.odb $$B/5_b_start.odb && cp $$A/6_final.sdc $$B/5_route.sdc && cp $$A/6_final.sdc $$B/5_1_grt.sdc && \
-	  cp $$A/clock_period.txt $$B/ || exit 1; \
-	  if [ -f $$A/scan_chains.txt ]; then cp $$A/scan_chains.txt $$B/; fi; \
-	  if [ "$(1)" = vdec_top ]; then \
-	    $(call orfs_at,$(1),$(1)_b) $(2) VDEC_PARTITION_LEF_IN=5_b_start.odb VDEC_PARTITION_LEF_OUT=5_b_start.odb \
-	      run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/partition_lef.py RUN_LOG_NAME_STEM=5_b_partition_lef || exit 1; \
+	  if [ ! -f $$B/eco_route.done ] || [ $$A/6_final.odb -nt $$B/eco_route.done ]; then \
+	    rm -rf $(FLOW_WORK)/$(1)_b; mkdir -p $$B || exit 1; \
+	    cp $$A/6_final.odb $$B/5_b_start.odb && cp $$A/6_final.sdc $$B/5_route.sdc && cp $$A/6_final.sdc $$B/5_1_grt.sdc && \
+	    cp $$A/clock_period.txt $$B/ || exit 1; \
+	    if [ -f $$A/scan_chains.txt ]; then cp $$A/scan_chains.txt $$B/; fi; \
+	    if [ "$(1)" = vdec_top ]; then \
+	      $(call orfs_at,$(1),$(1)_b) $(2) VDEC_PARTITION_LEF_IN=5_b_start.odb VDEC_PARTITION_LEF_OUT=5_b_start.odb \
+	        run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/partition_lef.py RUN_LOG_NAME_STEM=5_b_partition_lef || exit 1; \
+	    fi; \
+	    $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_IN=5_b_start.odb VDEC_ECO_REROUTE=$(or $(B_REROUTE_$(1)),$(B_REROUTE)) VDEC_ECO_LOCK=1 SLEW_MARGIN=$(B_SLEW_MARGIN) \
+	      VDEC_ECO_NEIGHBOURS=$(B_NEIGHBOURS) VDEC_ECO_CLOCK_REPEATERS= VDEC_ECO_ANTENNAS=0 VDEC_SDC_EXTRA=$(FLOW_ROOT)/sdc/$(1)_b.sdc \
+	      run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	    touch $$B/eco_route.done; \
 	  fi; \
-	  $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_IN=5_b_start.odb VDEC_ECO_REROUTE=$(or $(B_REROUTE_$(1)),$(B_REROUTE)) VDEC_ECO_LOCK=1 SLEW_MARGIN=$(B_SLEW_MARGIN) \
-	    VDEC_ECO_NEIGHBOURS=$(B_NEIGHBOURS) VDEC_ECO_CLOCK_REPEATERS= VDEC_ECO_ANTENNAS=0 VDEC_SDC_EXTRA=$(FLOW_ROOT)/sdc/$(1)_b.sdc \
-	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || exit 1; \
+	  route_db=5_4_eco_drt.odb; \
 	  if [ -n "$(3)" ]; then \
-	    $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ROUTE_CONTINUE_ITERATIONS=$(3) VDEC_ROUTE_CONTINUE_IN=5_4_eco_drt.odb \
-	      VDEC_ROUTE_CONTINUE_OUT=5_4_eco_drt.odb run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl \
-	      RUN_LOG_NAME_STEM=5_4_eco_continue || exit 1; \
+	    for chunk in $$(seq 1 $(4)); do \
+	      if [ ! -f $$B/eco_continue_$$chunk.done ]; then \
+	        $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ROUTE_CONTINUE_ITERATIONS=$(3) VDEC_ROUTE_CONTINUE_IN=$$route_db \
+	          VDEC_ROUTE_CONTINUE_OUT=5_4_eco_continue_$$chunk.odb run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl \
+	          RUN_LOG_NAME_STEM=5_4_eco_continue_$$chunk || exit 1; \
+	        cp $(FLOW_WORK)/$(1)_b/reports/5_route_drc_continue.rpt $(FLOW_WORK)/$(1)_b/reports/5_route_drc_continue_$$chunk.rpt || exit 1; \
+	        touch $$B/eco_continue_$$chunk.done; \
+	      fi; \
+	      route_db=5_4_eco_continue_$$chunk.odb; \
+	      grep -q '^violation type' $(FLOW_WORK)/$(1)_b/reports/5_route_drc_continue_$$chunk.rpt || break; \
+	    done; \
 	  fi; \
-	  $(call orfs_at,$(1),$(1)_b) $(2) \
+	  $(call orfs_at,$(1),$(1)_b) $(2) VDEC_ECO_ANTENNA_IN=$$route_db \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_antennas.tcl RUN_LOG_NAME_STEM=5_5_eco_antennas \
 	    || { echo "b_eco: the antenna loop stopped (logs/5_5_eco_antennas.log)"; exit 1; }; \
 	  $(call clear,$(1),$(1)_b,$(2)); \
@@ -453,13 +465,15 @@ idwt-b:
 	$(call b_eco,vdec_idwt,)
 	$(MAKE) idwt-abstract IDWT_FOLDER=vdec_idwt_b
 
-# The top's ECO route goes on for B_TOP_CONTINUE_PASSES more passes from
-# its own database (flow/scripts/route_continue.tcl), since its ten passes
-# left 183 violations on the top of f2ad133, where A's own route had needed
-# nineteen passes. Not yet run.
-B_TOP_CONTINUE_PASSES ?= 20
+# The top's ECO route goes on from its own database
+# (flow/scripts/route_continue.tcl) in up to B_TOP_CONTINUE_CHUNKS chunks of
+# B_TOP_CONTINUE_PASSES passes, since its ten passes left 183 violations on
+# the top of f2ad133 and 450 on the top of record, where A's own route had
+# needed nineteen passes.
+B_TOP_CONTINUE_PASSES ?= 5
+B_TOP_CONTINUE_CHUNKS ?= 4
 top-b:
-	$(call b_eco,vdec_top,IDWT_DIR=$(FLOW_WORK)/vdec_idwt_b/results,$(B_TOP_CONTINUE_PASSES))
+	$(call b_eco,vdec_top,IDWT_DIR=$(FLOW_WORK)/vdec_idwt_b/results,$(B_TOP_CONTINUE_PASSES),$(B_TOP_CONTINUE_CHUNKS))
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/vdec_idwt $(FLOW_WORK)/vdec_top $(FLOW_WORK)/vdec_idwt_b $(FLOW_WORK)/vdec_top_b
