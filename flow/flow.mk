@@ -468,10 +468,13 @@ idwt-b:
 # The top's ECO route goes on from its own database
 # (flow/scripts/route_continue.tcl) in up to B_TOP_CONTINUE_CHUNKS chunks of
 # B_TOP_CONTINUE_PASSES passes, since its ten passes left 183 violations on
-# the top of f2ad133 and 450 on the top of record, where A's own route had
-# needed nineteen passes.
-B_TOP_CONTINUE_PASSES ?= 5
-B_TOP_CONTINUE_CHUNKS ?= 4
+# the top of f2ad133 and 262 on the top of record, where A's own route had
+# needed nineteen passes. A chunk is ten passes: each session starts the
+# router's schedule of passes afresh, and A's own continuation cleared its
+# last 40 violations only in its sixth to eighth passes, where chunks of
+# five held B's top at 265 through their first three passes.
+B_TOP_CONTINUE_PASSES ?= 10
+B_TOP_CONTINUE_CHUNKS ?= 2
 top-b:
 	$(call b_eco,vdec_top,IDWT_DIR=$(FLOW_WORK)/vdec_idwt_b/results,$(B_TOP_CONTINUE_PASSES),$(B_TOP_CONTINUE_CHUNKS))
 

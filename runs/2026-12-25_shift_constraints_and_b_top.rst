@@ -64,3 +64,60 @@ which shift mode shares. Flat timing over both levels of A::
 where the shift rows had -0.574 ns (32 endpoints) and -0.283 ns (49)
 before. The whole sign-off run of A's top has not been repeated with
 these constraints; its record row still holds -0.719 ns.
+
+B's top: the route after the ECO
+--------------------------------
+
+Both runs made the same ECO on A's final top with the B partition's LEF
+put in (the ECO's log, ``logs/5_4_eco.log`` of each work folder)::
+
+  eco before:   setup -1.672 ns (TNS -15.31), hold -0.084 ns, slew violations 1734, capacitance violations 10
+  eco sized:    setup -0.546 ns (TNS -12.10), hold -0.084 ns, slew violations 415, capacitance violations 5
+  eco repaired: setup -0.227 ns (TNS -3.36), hold 0.030 ns, slew violations 415, capacitance violations 5
+  [INFO FLW-0771] Cells joined to their fence before legalization: 128
+  max displacement          621.6 u
+  eco edits: 1150 cells new or resized, 0 removed
+
+The hold figure is at B's 60 ps of uncertainty and the slew count against
+B's 0.8 ns limit with its 5% margin. One new cell was legalized 621.6 um
+from where the repair put it; which one, and what it costs, has not been
+read.
+
+Route of the changed nets alone (``B_NEIGHBOURS=0``, 6,843 nets: the
+changed ones and those of the off-grid pins). The router's count after
+each pass::
+
+  first route  40919 4469 3648 1642 1430 1295 1237 1205 1194 1182 1162
+  round 1      16375 2544 2184 1222 1186 1182 1182 1178 1178 1176 1172
+  round 2      16470 2545 (stopped)
+
+After the first route 935 of the 1,162 violations were shorts and 227
+spacing errors, nearly all on Metal2, between a new route and a kept wire
+(``reports/5_eco_drc.rpt``: for example ``u_pbuf/_03190_`` against
+``u_pbuf/g_pair[2].u_pair/_0065_`` at (1708.22, 1203.99)). Each round
+destroys the wires of the kept nets that the report names (963, then 970)
+and routes them again along their saved guides; both rounds began near
+16,400 and the first came back to 1,172. The kept wires round the new
+cells leave the router no room, as on the partition of d65491e, so the run
+was stopped in its second round.
+
+Every wire routed again along the incremental global route's guides
+(80,621 nets)::
+
+  57914 31357 28112 2539 800 533 457 455 450 401 262
+
+with passes of 37, 30 and 28 minutes first and 7 to 9 minutes later on;
+the course is that of A's own route (47,702 to 42 in eleven passes). After
+the route: setup -0.277 ns (TNS -3.74), hold -0.022 ns, 308 slew
+violations, no capacitance violation, and 169 nets over the antenna ratio
+(the ECO's log). So B's top now routes every wire along the guides, as
+B's partition does (``B_REROUTE`` for both levels).
+
+The recipe then went on to continue the route. It was stopped at the
+start of that continuation, and the B recipe now leaves a mark after each
+step: the ECO with its route (``eco_route.done``), then the continuation
+in chunks of five passes, each written to ``5_4_eco_continue_N.odb`` with
+its own mark, up to four chunks or until one ends clean. The mark
+``eco_route.done`` was set by hand on the database the stopped recipe had
+written, which the new recipe's ECO step writes with the same call, and
+``make top-b`` resumed from there.

@@ -750,3 +750,22 @@ diagnosis and the fix.
      - 62,867
      - -
      - ``2026-12-24_post_route_and_b``
+   * - top B, on the post-route top (16d3b58 flow, 7 threads)
+     - ECO; route of the changed nets without neighbours, eleven passes
+       and two rounds of the named kept nets, stopped
+     - -0.227 (before route)
+     - -3.36
+     - +0.030
+     - -
+     - 1,162 (rounds: 1,172, then 2,545 after two passes)
+     - -
+     - ``2026-12-25_shift_constraints_and_b_top``
+   * - top B, on the post-route top (16d3b58 flow, 7 threads)
+     - ECO; every wire routed again along the guides, eleven passes
+     - -0.277 (after route)
+     - -3.74
+     - -0.022
+     - -
+     - 262
+     - -
+     - ``2026-12-25_shift_constraints_and_b_top``
