@@ -116,8 +116,20 @@ B's partition does (``B_REROUTE`` for both levels).
 The recipe then went on to continue the route. It was stopped at the
 start of that continuation, and the B recipe now leaves a mark after each
 step: the ECO with its route (``eco_route.done``), then the continuation
-in chunks of five passes, each written to ``5_4_eco_continue_N.odb`` with
-its own mark, up to four chunks or until one ends clean. The mark
+in chunks of passes, each written to ``5_4_eco_continue_N.odb`` with its
+own mark, until one ends clean or the chunks run out. The mark
 ``eco_route.done`` was set by hand on the database the stopped recipe had
 written, which the new recipe's ECO step writes with the same call, and
 ``make top-b`` resumed from there.
+
+Its first chunk, of five passes, read 265, 265 and 265 violations and was
+stopped. The router starts its schedule of passes afresh in each session,
+and A's own continuation (``logs/5_2_route_continue_20.log`` of A's top)
+went 42, 42, 42, 40, 40, 1, 1, 0: it cleared in its sixth to eighth
+passes, which a chunk of five never reaches. Chunks are now ten passes,
+two of them. The 262 violations after the ECO's route lie in two places
+(``reports/5_eco_drc.rpt``): 208 in the 100 um square at the partition's
+north-west corner (x 1,900 to 2,000 um, y 1,400 to 1,500 um), where A's
+route had also left its last shorts, and 51 at x 1,600 to 1,700 um,
+y 700 to 800 um. The ECO put 6 new cells and resized 2 in the first square
+(the cells of A's final top and of the ECO's database compared there).
