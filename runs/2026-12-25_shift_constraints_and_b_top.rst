@@ -62,8 +62,26 @@ which shift mode shares. Flat timing over both levels of A::
   flat shift fast  18.237    0.000   0   -0.113  -0.681  23  FAIL
 
 where the shift rows had -0.574 ns (32 endpoints) and -0.283 ns (49)
-before. The whole sign-off run of A's top has not been repeated with
-these constraints; its record row still holds -0.719 ns.
+before.
+
+Then the whole run, ``signoff run signoff/vdec_top.toml --out
+build/signoff/top --record -j 6``, on the same top with c48b93a's
+sign-off files::
+
+  OPEN  antenna      0 of 1 items passed, 484 s
+  OPEN  electrical   7 of 19 items passed, 896 s
+  OPEN  slack        35 of 42 items passed, 1032 s
+  OPEN  clocks       15 of 16 items passed, 1955 s
+  PASS  macros       19 of 19 items passed, 2200 s
+  PASS  lvs          13 of 13 items passed, 3142 s
+  PASS  drc          3 of 3 items passed, 6411 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  SIGNOFF OPEN vdec_top (not signed off): 25 passed; open: antenna, slack,
+    clocks, electrical, levels; not applicable: frozen, rebuilt, faults, record
+
+The record row's hold figure goes from -0.719413 to -0.0642 ns; every
+other figure is as before. The earlier run's one failure, the stale
+pending row of the macros check, is gone, so the verdict is OPEN.
 
 B's top: the route after the ECO
 --------------------------------
@@ -133,3 +151,16 @@ north-west corner (x 1,900 to 2,000 um, y 1,400 to 1,500 um), where A's
 route had also left its last shorts, and 51 at x 1,600 to 1,700 um,
 y 700 to 800 um. The ECO put 6 new cells and resized 2 in the first square
 (the cells of A's final top and of the ECO's database compared there).
+
+The first chunk of ten continuation passes (``logs/5_4_eco_continue_1.log``)::
+
+  265 265 265 265 264 263 240 240 240 228 228
+
+It wrote ``5_4_eco_continue_1.odb`` and its mark; the second chunk was
+running when this record was written and is not part of it. The corner
+square at the partition's north-west corner is where the route stalls:
+A's own route cleared its last 40 violations in its continuation, while
+B's, with every wire of the top routed afresh along the same guides, is
+left with over 200 there. What the corner needs (the cells that stand
+against the partition's edge at its pins, or a wider keep-out at that
+corner) has not been worked out.

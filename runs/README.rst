@@ -769,3 +769,21 @@ diagnosis and the fix.
      - 262
      - -
      - ``2026-12-25_shift_constraints_and_b_top``
+   * - top B, continued (810c27f flow, 7 threads)
+     - first chunk of ten continuation passes
+     - -
+     - -
+     - -
+     - -
+     - 228
+     - -
+     - ``2026-12-25_shift_constraints_and_b_top``
+   * - top A, post-route top of record (c48b93a sign-off files)
+     - whole sign-off run with the new shift constraints: OPEN
+     - -1.672
+     - -12.56
+     - -0.064
+     - -
+     - 0
+     - -
+     - ``2026-12-25_shift_constraints_and_b_top``

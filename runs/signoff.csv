@@ -38,7 +38,7 @@ vdec_top,core_area_um2,6.64988e+06
 vdec_top,die_area_um2,6.9719e+06
 vdec_top,excepted_endpoints,0
 vdec_top,exceptions,4
-vdec_top,hold_slack_ns,-0.719413
+vdec_top,hold_slack_ns,-0.0642
 vdec_top,period_ns,8.333
 vdec_top,power_mw,173.961
 vdec_top,setup_slack_ns,-1.6723
