@@ -168,6 +168,17 @@ def test_error_case_flag(name):
     assert result.picture_count == 1
 
 
+@pytest.mark.parametrize("name", ["err_height_odd", "err_height_tall"])
+def test_height_case_flag(name):
+    _, _, result = gen_cases.run_model(getattr(gen_cases, "case_" + name)())
+
+    good, bad = result.pictures
+    assert not good.aborted and good.flags == 0 and len(good.rows) == 4
+    assert bad.aborted and bad.flags == model.SIZE and not bad.beats
+    assert result.status == model.SIZE
+    assert result.picture_count == 1
+
+
 def test_words_before_first_mark_are_dropped():
     source = random_picture(np.random.default_rng(3), 64, 2)
     words, sops = encoder.encode(*source, EncodeParams())

@@ -1518,8 +1518,13 @@ module vdec_tb #(
     string names [12] = '{"err_marker", "err_size", "err_sign", "err_sign_last", "err_count",
                           "err_count_long", "err_count_next_last", "err_count_last",
                           "err_length", "err_prclen", "err_truncated", "err_eop"};
+    // HEIGHT is written again between the pictures of these two, which the
+    // STATUS poller cannot share the port with, so STATUS is read at the end
+    string sized [2] = '{"err_height_odd", "err_height_tall"};
     foreach (names[i])
       decode_case(names[i], 100, 100, base_seed, 1'b1);
+    foreach (sized[i])
+      decode_case(sized[i], 100, 100, base_seed, 1'b0);
   endtask
 
   // One STATUS read, long after the one-cycle SIGN event

@@ -35,13 +35,14 @@ class Case:
     name: str
     pictures: list = field(default_factory=list)
 
-    def add(self, coded, flags=0, source=None, lossless=False, words=None, width=None):
+    def add(self, coded, flags=0, source=None, lossless=False, words=None, width=None, height=None):
         if words is None:
             words, sops = coded.serialize()
         else:
             sops = [1] + [0] * (len(words) - 1)
         width = coded.width if width is None else width
-        self.pictures.append(Picture(words, sops, width, coded.height, flags, source, lossless))
+        height = coded.height if height is None else height
+        self.pictures.append(Picture(words, sops, width, height, flags, source, lossless))
 
 
 # Test pictures
@@ -269,6 +270,27 @@ def case_err_size():
     return case
 
 
+# A good picture, then one whose header and HEIGHT agree on a height that
+# no picture may have: odd, or above 2046, so that only the height's own
+# legality raises SIZE. The good picture comes first, since the bench
+# writes HEIGHT for the next picture after the last beat of the one before.
+def err_height_case(name, height):
+    case = Case(name)
+    good_trailer(case)
+    coded = bad_picture()
+    coded.header_height = height
+    case.add(coded, flags=SIZE, height=height)
+    return case
+
+
+def case_err_height_odd():
+    return err_height_case("err_height_odd", 5)
+
+
+def case_err_height_tall():
+    return err_height_case("err_height_tall", 2048)
+
+
 def case_err_sign():
     case = Case("err_sign")
     coded = bad_picture()
@@ -371,6 +393,8 @@ CASES = [
     case_saturate,
     case_err_marker,
     case_err_size,
+    case_err_height_odd,
+    case_err_height_tall,
     case_err_sign,
     case_err_sign_last,
     case_err_count,
