@@ -11,9 +11,9 @@ include scripts/layout_checks.mk
 .PHONY: test model-test bench cases early-idwt early-top idwt-early-views floorplan-check-idwt signoff handoff handoff-bad
 
 # Continuous integration: model, bench and mutants, the four-state reset
-# simulation, the partition placed, the early sign-off of both levels and the
+# simulation, the stricter antenna check on its small layouts, the partition placed, the early sign-off of both levels and the
 # floorplan check
-test: model-test bench reset-x reset-x-bad rtl-snapshot idwt-place early-idwt idwt-early-views top-synth early-top floorplan-check-idwt floorplan-check-bad
+test: model-test bench reset-x reset-x-bad antenna-strict-selftest rtl-snapshot idwt-place early-idwt idwt-early-views top-synth early-top floorplan-check-idwt floorplan-check-bad
 
 model-test:
 	$(PYTHON) -m pytest -q model

@@ -221,3 +221,38 @@ eco-cells-bad:
 	if grep -q '^FAIL .* cells added, over' $(LAYOUT_WORK)/eco_cells_bad.log; then \
 	  echo "eco-cells-bad: the check failed on the added cells, as it should"; \
 	else echo "eco-cells-bad: the check failed, but not on the added cells"; exit 1; fi
+
+# Antennas in the GDS under the kit's antenna deck made stricter
+# (scripts/antenna_strict/antenna_strict.py): a diffusion protects a gate
+# on a layer only once the metal up to that layer joins it, and the metal
+# and gates inside the SRAMs and the partition count. Metal ratios up to
+# 220 against the limit of 200 stand and are listed. A run on the top's
+# GDS takes over half an hour at 4 threads.
+ANTENNA_GDS ?= $(LAYOUT_FLOW)/vdec_top/results/6_final.gds
+ANTENNA_TOP ?= vdec_top
+ANTENNA_THREADS ?= 4
+ANTENNA_WORK = $(LAYOUT_WORK)/antenna_strict
+antenna_strict = $(LAYOUT_PYTHON) $(LAYOUT_SCRIPTS)/antenna_strict/antenna_strict.py
+
+.PHONY: antenna-strict antenna-strict-bad antenna-strict-selftest
+antenna-strict:
+	$(antenna_strict) run --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --work $(ANTENNA_WORK)/$(ANTENNA_TOP) --threads $(ANTENNA_THREADS)
+
+# The same GDS with every diode of the top cell taken out must fail on
+# metal ratios
+antenna-strict-bad:
+	mkdir -p $(ANTENNA_WORK)
+	$(antenna_strict) spoil --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(ANTENNA_WORK)/$(ANTENNA_TOP)_no_diodes.gds
+	if $(antenna_strict) run --gds $(ANTENNA_WORK)/$(ANTENNA_TOP)_no_diodes.gds --top $(ANTENNA_TOP) \
+	  --work $(ANTENNA_WORK)/$(ANTENNA_TOP)_bad --threads $(ANTENNA_THREADS) > $(ANTENNA_WORK)/$(ANTENNA_TOP)_bad.log 2>&1; then \
+	  tail -5 $(ANTENNA_WORK)/$(ANTENNA_TOP)_bad.log; echo "antenna-strict-bad: the check passed the GDS without its diodes"; exit 1; fi
+	grep -E '^(FAIL|antenna-strict)' $(ANTENNA_WORK)/$(ANTENNA_TOP)_bad.log | tail -15
+	if grep -q '^FAIL   Ant\.b_' $(ANTENNA_WORK)/$(ANTENNA_TOP)_bad.log; then \
+	  echo "antenna-strict-bad: the check failed the GDS without its diodes on metal ratios, as it should"; \
+	else echo "antenna-strict-bad: the check failed, but not on a metal ratio"; exit 1; fi
+
+# Small layouts: a gate on a large Metal2 plate must fail without a
+# diffusion and with one that only Metal3 joins, and pass with one joined
+# on Metal1 (run in CI)
+antenna-strict-selftest:
+	$(antenna_strict) selftest --work $(ANTENNA_WORK)/selftest

@@ -70,6 +70,9 @@ step outline make outline
 step outline-bad make outline-bad
 step floorplan make floorplan-top
 step floorplan-bad make floorplan-top-bad
+step antenna-strict make antenna-strict
+step antenna-strict-bad make antenna-strict-bad
+step antenna-strict-idwt make antenna-strict ANTENNA_GDS=build/flow/vdec_idwt/results/6_final.gds ANTENNA_TOP=vdec_idwt
 
 # The same own checks on the B stepping's layouts, and the ECO's cells
 B=build/flow
@@ -94,6 +97,8 @@ step floorplan-b make floorplan-top $b_work "${floorplan_b[@]}"
 step floorplan-b-bad make floorplan-top-bad $b_work "${floorplan_b[@]}" FLOORPLAN_BAD_PIN=cs_valid
 step eco-cells make eco-cells
 step eco-cells-bad make eco-cells-bad
+step antenna-strict-b make antenna-strict $b_work ANTENNA_GDS=$B/vdec_top_b/results/6_final.gds
+step antenna-strict-idwt-b make antenna-strict $b_work ANTENNA_GDS=$B/vdec_idwt_b/results/6_final.gds ANTENNA_TOP=vdec_idwt
 
 grep -q '^[^ ]* *FAIL ' "$summary" && failed=1
 [ "$failed" = 0 ] && echo "make signoff: every step passed" | tee -a "$summary" \
