@@ -462,6 +462,37 @@ therefore lowers the partition's adjustments to 0.4 on Metal2 and 0.2 on
 Metal3, and sets the capacity of Metal2 to Metal4 over each macro to zero,
 all but an 8 um border that keeps the pin edge reachable.
 
+Antennas at the blocks' edges
+-----------------------------
+
+The partition's abstract LEF has no antenna values, so ``check_antennas``
+at the top sees neither the gates behind the partition's input pins nor
+that the partition's output drivers join a top net only at the pin's own
+layer. The SRAMs' LEFs have antenna values, but an SRAM's own wire takes up
+to 41% of the limit. Before the top's global route,
+``flow/scripts/block_diodes.tcl`` therefore puts one ``sg13g2_antennanp``
+on the net of each signal input of every SRAM and of the partition, just
+outside the block's 10 um halo beside the pin, and one beside each
+standard cell that a partition output drives. The clock pins are left
+out, since the tree's buffers drive them from Metal1 close by. Every other
+cell stays locked while the diodes are legalized, so the placement and the
+tree are unchanged. The global route's own antenna repair
+(``flow/scripts/grt_antennas.tcl``) then works on what is left.
+
+``make antenna-strict`` judges a GDS with the kit's antenna deck made
+stricter at run time (``scripts/antenna_strict/antenna_strict.py``): a
+diffusion, a driver's or a diode's, protects a gate on a layer only once
+the metal up to that layer joins it, and the metal and gates inside the
+SRAMs and the partition count. The kit's own deck counts any diffusion
+that the finished net joins, so it passes a gate whose driver only a
+higher metal reaches. Metal ratios up to 220 against the limit of 200 are
+listed and stand. ``make antenna-strict-bad`` runs it on the same GDS with
+the top cell's diodes taken out, which must fail on metal ratios, and CI
+runs ``make antenna-strict-selftest`` on three small layouts: a gate on a
+20 um2 Metal2 plate fails without a diffusion and with one that only
+Metal3 joins (which the kit's deck passes), and passes with one joined on
+Metal1.
+
 
 Checking a floorplan
 --------------------
@@ -513,8 +544,11 @@ target                   what it does
 ``top-repair``           detailed placement and setup repair
 ``top-tree``             clock tree with the SRAMs' early branches, without
                          repair
-``top-grt``              global route, repair on its parasitics, then delay
-                         cells before any endpoint still failing hold
+``top-grt``              a diode beside each signal input of every SRAM and
+                         of the partition and beside each cell that the
+                         partition drives (``flow/scripts/block_diodes.tcl``),
+                         then global route, repair on its parasitics, then
+                         delay cells before any endpoint still failing hold
                          (``flow/scripts/hold_fallback.tcl``)
 ``top-route``            detailed route, bounded at ten passes
 ``top-route-continue``   the route's continuation rounds, filler cells

@@ -56,3 +56,10 @@ proc global_route {args} {
 # first (flow/scripts/fences.tcl). Without fences or VDEC_DPL_ARGS, as in the
 # partition, the call is the stock one.
 source [file join [file dirname [info script]] fences.tcl]
+
+# Antenna diodes at the hardened blocks' edges (flow/scripts/block_diodes.tcl),
+# where VDEC_BLOCK_DIODES is 1
+if {[info exists ::env(VDEC_BLOCK_DIODES)] && $::env(VDEC_BLOCK_DIODES) eq "1"} {
+  source [file join [file dirname [info script]] block_diodes.tcl]
+  ::vdec_block_diodes
+}

@@ -134,6 +134,15 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # same way and written nothing after 98 minutes (top compact tree run record).
 export VDEC_ROOT_SCRIPTS = $(VDEC_ROOT)/flow/scripts
 export POST_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/vdec_top/post_grt.tcl
+# Before the global route, a diode beside each signal input of every SRAM
+# and of the partition, and beside each cell that the partition drives
+# (flow/scripts/block_diodes.tcl): the partition's abstract has no antenna
+# values, so check_antennas does not see the gates behind its pins, and the
+# kit's stricter antenna deck judges those nets in the GDS (make
+# antenna-strict). The clock pins are left out.
+export VDEC_BLOCK_DIODES = 1
+export VDEC_BLOCK_DIODE_DRIVERS = vdec_idwt
+export VDEC_BLOCK_DIODE_CLOCKS = A_CLK B_CLK A_BIST_CLK B_BIST_CLK clk
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The top's detailed route ends after ten passes, since the flow writes the

@@ -1,0 +1,140 @@
+# Antenna diodes at the hardened blocks' edges, before the global route
+# The partition's abstract LEF has no antenna values: check_antennas sees
+# neither the gates behind the partition's input pins nor that its output
+# drivers join a net only at the pin's own layer, so those nets can break
+# the rule in the GDS while the check passes. The SRAMs' LEFs have antenna
+# values, but their own wire takes up to 41% of the limit and the repair can
+# leave some of their nets. ::vdec_block_diodes therefore puts one
+# sg13g2_antennanp on the net of each signal input of every block (SRAM or
+# partition), just outside the block's halo beside the pin, and, for each
+# block named in VDEC_BLOCK_DIODE_DRIVERS, one beside each standard cell
+# that a signal output of the block drives. Clock nets and the clock pins
+# named in VDEC_BLOCK_DIODE_CLOCKS (the LEFs call them signal pins) are left
+# out, since the tree's buffers drive them from Metal1 close by, as are the
+# sinks that are blocks themselves, whose input diode covers them. Every
+# other cell is locked while the legalizer finds the diodes their sites, so
+# the placement and the tree stay as they are; a diode that finds no site
+# is removed and named. Returns the number placed.
+source [file join [file dirname [info script]] eco_diodes.tcl]
+
+proc ::vdec_block_diode_place {diode x y} {
+  # Clamped into the core so that the legalizer starts from a site row
+  set core [[ord::get_db_block] getCoreArea]
+  set width [[$diode getMaster] getWidth]
+  set height [[$diode getMaster] getHeight]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+
+proc ::vdec_block_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if {$master eq "NULL"} { utl::error FLW 860 "No sg13g2_antennanp in the libraries" }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [concat $::env(MACRO_PLACE_HALO) $::env(MACRO_PLACE_HALO)] halo_x halo_y
+  set halo_x [ord::microns_to_dbu $halo_x]
+  set halo_y [ord::microns_to_dbu $halo_y]
+  set drivers {}
+  if {[info exists ::env(VDEC_BLOCK_DIODE_DRIVERS)]} { set drivers $::env(VDEC_BLOCK_DIODE_DRIVERS) }
+  set clocks {}
+  if {[info exists ::env(VDEC_BLOCK_DIODE_CLOCKS)]} { set clocks $::env(VDEC_BLOCK_DIODE_CLOCKS) }
+  set skipped 0
+
+  set index 0
+  while {[$block findInst ANTENNA_BLOCK_$index] ne "NULL"} { incr index }
+  set made {}
+  set seen [dict create]
+  set inputs 0
+  set sinks 0
+  foreach inst [$block getInsts] {
+    set inst_master [$inst getMaster]
+    if {![$inst_master isBlock]} continue
+    set box [$inst getBBox]
+    set driver_block [expr {[$inst_master getName] in $drivers}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      if {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in $clocks} { incr skipped; continue }
+      if {[$net getSigType] ne "SIGNAL"} continue
+      if {[$iterm isInputSignal]} {
+        set diode [odb::dbInst_create $block $master ANTENNA_BLOCK_$index]
+        incr index
+        # Outward from the block's edge that the pin lies on, past the halo
+        set pin [$iterm getBBox]
+        set cx [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set cy [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set gaps [list [expr {$cy - [$box yMin]}] bottom [expr {[$box yMax] - $cy}] top \
+          [expr {$cx - [$box xMin]}] left [expr {[$box xMax] - $cx}] right]
+        set edge [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+        switch $edge {
+          bottom { ::vdec_block_diode_place $diode [expr {$cx - $width / 2}] [expr {[$box yMin] - $halo_y - $height}] }
+          top    { ::vdec_block_diode_place $diode [expr {$cx - $width / 2}] [expr {[$box yMax] + $halo_y}] }
+          left   { ::vdec_block_diode_place $diode [expr {[$box xMin] - $halo_x - $width}] [expr {$cy - $height / 2}] }
+          right  { ::vdec_block_diode_place $diode [expr {[$box xMax] + $halo_x}] [expr {$cy - $height / 2}] }
+        }
+        [$diode findITerm A] connect $net
+        lappend made [list [$diode getName] [$diode getLocation] [$inst getName]/[[$iterm getMTerm] getName]]
+        incr inputs
+      } elseif {$driver_block && [$iterm isOutputSignal]} {
+        foreach sink [$net getITerms] {
+          set cell [$sink getInst]
+          if {[[$cell getMaster] isBlock] || ![$sink isInputSignal]} continue
+          if {[dict exists $seen [$net getName],[$cell getName]]} continue
+          dict set seen [$net getName],[$cell getName] 1
+          set diode [odb::dbInst_create $block $master ANTENNA_BLOCK_$index]
+          incr index
+          set cell_box [$cell getBBox]
+          $diode setOrient [$cell getOrient]
+          ::vdec_block_diode_place $diode [expr {[$cell_box xMin] - $width}] [$cell_box yMin]
+          [$diode findITerm A] connect $net
+          if {[$cell getGroup] ne "NULL"} { [$cell getGroup] addInst $diode }
+          lappend made [list [$diode getName] [$diode getLocation] [$cell getName]/[[$sink getMTerm] getName]]
+          incr sinks
+        }
+      }
+    }
+  }
+  utl::info FLW 861 "Block diodes made: $inputs beside block inputs, $sinks beside cells that [join $drivers {, }] drive; $skipped clock pins left out"
+  if {[llength $made] == 0} { return 0 }
+
+  # Only the new diodes move
+  set new [dict create]
+  foreach entry $made { dict set new [lindex $entry 0] 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {$failed} { utl::warn FLW 862 "Legalization of the block diodes stopped: $message" }
+  set dropped [::vdec_drop_illegal_diodes $::env(REPORTS_DIR)/block_diode_placement.json]
+  global_connect
+
+  # How far the legalizer took each diode from where it was put down
+  set placed 0
+  set far 0
+  set worst 0
+  set worst_name ""
+  foreach entry $made {
+    lassign $entry name start pin
+    set diode [$block findInst $name]
+    if {$diode eq "NULL"} {
+      utl::info FLW 863 "Block diode $name for $pin removed: no legal site"
+      continue
+    }
+    incr placed
+    lassign [$diode getLocation] x y
+    set moved [ord::dbu_to_microns [expr {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])}]]
+    if {$moved > 20} { incr far }
+    if {$moved > $worst} { set worst $moved; set worst_name "$name ($pin)" }
+  }
+  utl::info FLW 864 [format "Block diodes placed: %d of %d; %d moved over 20 um, the farthest %.1f um (%s)" \
+    $placed [llength $made] $far $worst $worst_name]
+  return $placed
+}
