@@ -34,7 +34,12 @@ proc ::vdec_block_diodes {} {
   if {$master eq "NULL"} { utl::error FLW 860 "No sg13g2_antennanp in the libraries" }
   set width [$master getWidth]
   set height [$master getHeight]
-  lassign [concat $::env(MACRO_PLACE_HALO) $::env(MACRO_PLACE_HALO)] halo_x halo_y
+  # The macros' halo (VDEC_BLOCK_DIODE_HALO, x and y in um), since the
+  # flow does not hand MACRO_PLACE_HALO to the routing stages
+  if {![info exists ::env(VDEC_BLOCK_DIODE_HALO)]} {
+    utl::error FLW 865 "VDEC_BLOCK_DIODE_HALO is not set"
+  }
+  lassign [concat $::env(VDEC_BLOCK_DIODE_HALO) $::env(VDEC_BLOCK_DIODE_HALO)] halo_x halo_y
   set halo_x [ord::microns_to_dbu $halo_x]
   set halo_y [ord::microns_to_dbu $halo_y]
   set drivers {}
@@ -56,9 +61,13 @@ proc ::vdec_block_diodes {} {
     set driver_block [expr {[$inst_master getName] in $drivers}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-      if {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in $clocks} { incr skipped; continue }
-      if {[$net getSigType] ne "SIGNAL"} continue
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "CLOCK" || [$net getSigType] eq "CLOCK" || [$mterm getName] in $clocks} {
+        incr skipped
+        continue
+      }
+      if {[$mterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} continue
       if {[$iterm isInputSignal]} {
         set diode [odb::dbInst_create $block $master ANTENNA_BLOCK_$index]
         incr index

@@ -143,6 +143,7 @@ export POST_GLOBAL_ROUTE_TCL = $(VDEC_ROOT)/flow/vdec_top/post_grt.tcl
 export VDEC_BLOCK_DIODES = 1
 export VDEC_BLOCK_DIODE_DRIVERS = vdec_idwt
 export VDEC_BLOCK_DIODE_CLOCKS = A_CLK B_CLK A_BIST_CLK B_BIST_CLK clk
+export VDEC_BLOCK_DIODE_HALO = $(MACRO_PLACE_HALO)
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The top's detailed route ends after ten passes, since the flow writes the
