@@ -15,6 +15,11 @@
 # other cell is locked while the legalizer finds the diodes their sites, so
 # the placement and the tree stay as they are; a diode that finds no site
 # is removed and named. Returns the number placed.
+#
+# With mend set (::vdec_block_diodes_mend, after the global route's
+# repairs), an input whose net has a diode already gets no other, and a
+# sink gets none where its net has a diode within 20 um of it, so that
+# diodes go only where a repair's cell took the pin onto a net of its own.
 source [file join [file dirname [info script]] eco_diodes.tcl]
 
 proc ::vdec_block_diode_place {diode x y} {
@@ -28,7 +33,21 @@ proc ::vdec_block_diode_place {diode x y} {
   $diode setPlacementStatus PLACED
 }
 
-proc ::vdec_block_diodes {} {
+# Whether the net has a diode within reach um of the box (any, without reach)
+proc ::vdec_net_has_diode {net master {box ""} {reach 0}} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getMaster] ne $master} continue
+    if {$box eq ""} { return 1 }
+    set diode [$inst getBBox]
+    set dx [expr {max(0, max([$box xMin] - [$diode xMax], [$diode xMin] - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - [$diode yMax], [$diode yMin] - [$box yMax]))}]
+    if {[ord::dbu_to_microns [expr {$dx + $dy}]] <= $reach} { return 1 }
+  }
+  return 0
+}
+
+proc ::vdec_block_diodes {{mend 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   if {$master eq "NULL"} { utl::error FLW 860 "No sg13g2_antennanp in the libraries" }
@@ -47,6 +66,7 @@ proc ::vdec_block_diodes {} {
   set clocks {}
   if {[info exists ::env(VDEC_BLOCK_DIODE_CLOCKS)]} { set clocks $::env(VDEC_BLOCK_DIODE_CLOCKS) }
   set skipped 0
+  set covered 0
 
   set index 0
   while {[$block findInst ANTENNA_BLOCK_$index] ne "NULL"} { incr index }
@@ -69,6 +89,7 @@ proc ::vdec_block_diodes {} {
       }
       if {[$mterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} continue
       if {[$iterm isInputSignal]} {
+        if {$mend && [::vdec_net_has_diode $net $master]} { incr covered; continue }
         set diode [odb::dbInst_create $block $master ANTENNA_BLOCK_$index]
         incr index
         # Outward from the block's edge that the pin lies on, past the halo
@@ -93,6 +114,7 @@ proc ::vdec_block_diodes {} {
           if {[[$cell getMaster] isBlock] || ![$sink isInputSignal]} continue
           if {[dict exists $seen [$net getName],[$cell getName]]} continue
           dict set seen [$net getName],[$cell getName] 1
+          if {$mend && [::vdec_net_has_diode $net $master [$cell getBBox] 20]} { incr covered; continue }
           set diode [odb::dbInst_create $block $master ANTENNA_BLOCK_$index]
           incr index
           set cell_box [$cell getBBox]
@@ -106,7 +128,7 @@ proc ::vdec_block_diodes {} {
       }
     }
   }
-  utl::info FLW 861 "Block diodes made: $inputs beside block inputs, $sinks beside cells that [join $drivers {, }] drive; $skipped clock pins left out"
+  utl::info FLW 861 "Block diodes made: $inputs beside block inputs, $sinks beside cells that [join $drivers {, }] drive; $skipped clock pins left out, $covered pins whose net has a diode"
   if {[llength $made] == 0} { return 0 }
 
   # Only the new diodes move
@@ -145,5 +167,18 @@ proc ::vdec_block_diodes {} {
   }
   utl::info FLW 864 [format "Block diodes placed: %d of %d; %d moved over 20 um, the farthest %.1f um (%s)" \
     $placed [llength $made] $far $worst $worst_name]
+  return $placed
+}
+
+# After the global route's repairs: the repair's hold buffers and the hold
+# fallback's delay cells go in front of a block's input pin and take the
+# pin onto a new net without the diode, which stays at the cell's input,
+# and the cell may stand far from the pin until the post-route stage moves
+# it. Each such pin gets its diode here, inside an incremental global route.
+proc ::vdec_block_diodes_mend {} {
+  global_route -start_incremental
+  set placed [::vdec_block_diodes 1]
+  global_route -end_incremental
+  utl::info FLW 866 "Block diodes after the repairs: $placed placed where a repair's cell had taken the pin"
   return $placed
 }

@@ -131,7 +131,8 @@ def locator(gds, top):
     if cell is None:
         sys.exit(f"antenna-strict: no cell {top} in {gds}")
 
-    def find(x, y):
+    def find(x, y, layout=layout):
+        # the layout is bound here so that it lives as long as the cell
         box = db.DBox(x - 0.01, y - 0.01, x + 0.01, y + 0.01)
         names = []
         for inst in cell.each_overlapping_inst(box):
