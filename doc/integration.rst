@@ -311,6 +311,8 @@ Closed and open) holds the figures and causes of every miss below.
   against 0.8 ns, and capacitance at the top of A.
 * Clock slew and port skew inside the partition (its gated FIFO entries),
   and port skew on one register of the top.
-* Antenna ratio at the top of A (9 nets).
+* Antenna ratio at the top of A (9 nets), and on the top of record, built
+  before the diodes at the blocks' edges, the nets across the
+  partition's edge that the stricter antenna check fails.
 * B's top, which is not yet laid out.
 * The top's levels check, which waits on the partition's own sign-off.

@@ -787,3 +787,21 @@ diagnosis and the fix.
      - 0
      - -
      - ``2026-12-25_shift_constraints_and_b_top``
+   * - idwt, 5eef580 sources, rebuilt (8 threads)
+     - final and sign-off: the partition of record again (record row passes); stricter antenna check passes
+     - -0.581
+     - -
+     - -0.203
+     - 0
+     - 0
+     - 761,634
+     - ``2026-12-26_block_diodes``
+   * - top, block diodes (7fbd543 flow, 6 threads), partition's global-route views
+     - global route (4,064 block diodes), ten route passes, 16 continuation passes, stopped
+     - -
+     - -
+     - -
+     - 108
+     - 192
+     - -
+     - ``2026-12-26_block_diodes``
