@@ -25,7 +25,8 @@ was built again from the committed sources.
 * The mend of f62d43b on the global route's database, in a session of its
   own (the step of ``flow/vdec_top/post_grt.tcl``), then ``make
   top-route-continue TOP_CONTINUE_ROUNDS=10 CLEAR_PASSES=5`` (6 threads)
-  from it; running when this record was written.
+  from it, through its antenna loop; its clearing session and the
+  final stage were running when this record was written.
 * The bench (``signoff run ... --only bench``) on the RTL as it stands and
   on a copy with the height check's mutant, and ``--only
   lock,design,bench,coverage,mutants`` (3 jobs) on the RTL as it stands.
@@ -146,9 +147,38 @@ that put the bad picture first could not be decoded by the bench: with
 HEIGHT written again for the second picture, the STATUS poller cannot run
 and the source waits for a last beat that an aborted picture never shows.
 
+After the antenna loop
+----------------------
+
+The route from the mended global route (``TOP_CONTINUE_ROUNDS=10
+CLEAR_PASSES=5``, 6 threads) went 50,844, 25,330, 22,775, 1,602, 539,
+408, 323, 306, 303, 206 in its ten passes and to 156 in its round of ten
+more, again at the partition's north-west corner. The route stage's own
+check then found 454 antenna nets, which the antenna loop's three rounds
+took to 27, 13 and 9 (526, 30 and 13 own diodes), while each round's
+route left more router violations: 156, 312, 468.
+
+A GDS written from the loop's database (``5_4_eco_antenna_drt.odb``, as
+above; before the clearing session, the post-route stage and the final
+stage), judged by the stricter check at 8 threads (26 minutes)::
+
+  antenna-strict: 59 items over their rule, 82 from the limit to 220 that stand
+
+The 59 items are 11 gate fingers of five standard cells, none inside the
+partition or an SRAM::
+
+  FAIL   Ant.b_Metal3       ratio    366    sg13g2_buf_4 at (1675.92, 1099.59)
+  FAIL   Ant.b_TopMetal2    ratio    306    sg13g2_sdfrbpq_1 at (923.28, 1817.79)
+  FAIL   Ant.b_Metal3       ratio    292    sg13g2_a21o_1 at (3044.40, 1802.67)
+  FAIL   Ant.b_Metal3       ratio    255    sg13g2_buf_2 at (1671.12, 339.98)
+  FAIL   Ant.b_Metal3       ratio    235    sg13g2_sdfrbpq_1 at (863.28, 1893.39)
+
+Their nets were not traced; ``check_antennas`` still listed 9 nets after
+the loop's last round.
+
 Not run
 -------
 
-The rebuilt top's antenna loop, post-route stage, final stage and GDS, the
-stricter check and sign-off on it, flat timing, and the B stepping on the
-new databases.
+The rebuilt top's clearing session, post-route stage, final stage and
+final GDS, the stricter check and sign-off on that GDS, flat timing, and
+the B stepping on the new databases.

@@ -805,3 +805,12 @@ diagnosis and the fix.
      - 192
      - -
      - ``2026-12-26_block_diodes``
+   * - top, block diodes mended (f62d43b flow, 6 threads), the same global route
+     - ten route passes, ten continuation passes, antenna loop (454 to 9 nets); stricter check: 11 fingers over
+     - -
+     - -
+     - -
+     - 108
+     - 468
+     - -
+     - ``2026-12-26_block_diodes``
