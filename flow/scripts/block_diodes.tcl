@@ -67,6 +67,17 @@ proc ::vdec_block_diodes {{mend 0}} {
   if {[info exists ::env(VDEC_BLOCK_DIODE_CLOCKS)]} { set clocks $::env(VDEC_BLOCK_DIODE_CLOCKS) }
   set skipped 0
   set covered 0
+  # A database that has block diodes already (a routed one, read again by
+  # a post-route step that sources the global route's hook) gets no second
+  # set; only the mend adds to them
+  if {!$mend} {
+    foreach inst [$block getInsts] {
+      if {[string match ANTENNA_BLOCK_* [$inst getName]]} {
+        utl::info FLW 867 "Block diodes are in the database already ([$inst getName]): none made"
+        return 0
+      }
+    }
+  }
 
   set index 0
   while {[$block findInst ANTENNA_BLOCK_$index] ne "NULL"} { incr index }
