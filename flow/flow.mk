@@ -347,6 +347,23 @@ top-eco: top-route-continue
 # top of record its three rounds took the move's 9 antenna nets to 1 and
 # left 32 router violations, 14 of which a clearing session kept through
 # 13 passes (post-route run record).
+# With TOP_CORNER = 1 two more steps follow, where the router's session left
+# violations (flow/scripts/corner_reroute.tcl): the standard cells in
+# TOP_CORNER_CLEAR, at the partition's north-west corner, are moved out of
+# it and their nets and those with a violation in TOP_CORNER_BOX or a guide
+# through it are routed again, then the nets that the corner's route
+# still names are routed again alone. They are off: on the rebuilt top with
+# the block diodes they took the session's 156 violations at the corner to
+# 2 and then 0, but the first step's incremental global route sent nets
+# that had run round the corner on detours of 4 to 5 mm (180 um before),
+# and sign-off's setup on its layout went from -0.594 ns to -9.910 ns, with
+# 314 slew pins (rebuilt top final run record). Routing the nets again without moving the cells had ended
+# at 263 violations.
+TOP_CORNER ?= 0
+TOP_NAMED_BOX ?= 0 0 3300 2200
+TOP_CORNER_BOX ?= 1950 1415 2000 1505
+TOP_CORNER_CLEAR ?= 1940 1455 1995 1520
+TOP_CORNER_PASSES ?= 10
 top-post-route: top-route-continue
 	R=$(FLOW_WORK)/vdec_top/results; \
 	if [ ! -f $$R/hold_move.done ] || [ $$R/route_continue.done -nt $$R/hold_move.done ]; then \
@@ -368,6 +385,29 @@ top-post-route: top-route-continue
 	    VDEC_ROUTE_CONTINUE_OUT=5_route.odb VDEC_ROUTE_CONTINUE_FILL=1 \
 	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_continue.tcl RUN_LOG_NAME_STEM=5_6_post_route || exit 1; \
 	  touch $$R/post_route.done; \
+	fi; \
+	if [ "$(TOP_CORNER)" = 1 ] && { [ ! -f $$R/corner.done ] || [ $$R/post_route.done -nt $$R/corner.done ]; }; then \
+	  rm -f $$R/corner.done $(FLOW_WORK)/vdec_top/reports/5_corner_drc.rpt; \
+	  if grep -q '^violation type' $(FLOW_WORK)/vdec_top/reports/5_route_drc_continue.rpt; then \
+	    $(call orfs,vdec_top) VDEC_CORNER_IN=5_route.odb VDEC_CORNER_OUT=5_route_corner.odb \
+	      VDEC_CORNER_BOX="$(TOP_CORNER_BOX)" VDEC_CORNER_CLEAR="$(TOP_CORNER_CLEAR)" \
+	      VDEC_CORNER_DRC=$(FLOW_WORK)/vdec_top/reports/5_route_drc_continue.rpt VDEC_CORNER_ITERATIONS=$(TOP_CORNER_PASSES) \
+	      run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/corner_reroute.tcl RUN_LOG_NAME_STEM=5_7_corner || exit 1; \
+	    mv $$R/5_route_corner.odb $$R/5_route.odb; \
+	  fi; \
+	  touch $$R/corner.done; \
+	fi; \
+	if [ "$(TOP_CORNER)" = 1 ] && { [ ! -f $$R/named.done ] || [ $$R/corner.done -nt $$R/named.done ]; }; then \
+	  rm -f $$R/named.done; \
+	  if [ -f $(FLOW_WORK)/vdec_top/reports/5_corner_drc.rpt ] \
+	    && grep -q '^violation type' $(FLOW_WORK)/vdec_top/reports/5_corner_drc.rpt; then \
+	    $(call orfs,vdec_top) VDEC_CORNER_IN=5_route.odb VDEC_CORNER_OUT=5_route_named.odb \
+	      VDEC_CORNER_BOX="$(TOP_NAMED_BOX)" VDEC_CORNER_GUIDES=0 VDEC_CORNER_REPORT=5_named_drc.rpt \
+	      VDEC_CORNER_DRC=$(FLOW_WORK)/vdec_top/reports/5_corner_drc.rpt VDEC_CORNER_ITERATIONS=$(TOP_CORNER_PASSES) \
+	      run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/corner_reroute.tcl RUN_LOG_NAME_STEM=5_8_named || exit 1; \
+	    mv $$R/5_route_named.odb $$R/5_route.odb; \
+	  fi; \
+	  touch $$R/named.done; \
 	fi
 
 top-final: top-post-route
@@ -377,6 +417,16 @@ top-final: top-post-route
 TOP_REPORT_STAGE ?= 3_6_place_repair_timing
 top-report:
 	$(call report,vdec_top,$(TOP_REPORT_STAGE)) REPORT_WIDTH=960
+
+# A picture of one area of a stage (flow/scripts/report_area.tcl), with the
+# router's violations that the database holds:
+# make area-picture-vdec_top AREA_STAGE=6_final AREA_BOX="1930 1430 2030 1530"
+AREA_STAGE ?= 6_final
+area-picture-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_area.tcl AREA_STAGE=$(AREA_STAGE) \
+	  AREA_BOX="$(AREA_BOX)" AREA_IMAGE=$(FLOW_WORK)/$*/reports/area_$(AREA_STAGE).png \
+	  OPENROAD_CMD="openroad -gui -exit -no_init -threads $(FLOW_CORES)" QT_QPA_PLATFORM=offscreen \
+	  RUN_LOG_NAME_STEM=area_$(AREA_STAGE)
 
 # Worst paths of a stage: make -f flow/flow.mk paths-vdec_top PATHS_STAGE=3_5_place_dp
 PATHS_STAGE ?= 3_5_place_dp
