@@ -259,8 +259,16 @@ top-grt:
 	$(call orfs,vdec_top) grt
 
 # Global route of the placed top without the tree, where floorplans are judged
+# PROBE_TAG names a probe's reports and log, PROBE_CLEAR moves the cells
+# out of a box first, PROBE_BOX sums the overflow inside a box
+# (flow/scripts/grt_probe.tcl)
+PROBE_TAG ?=
+PROBE_CLEAR ?=
+PROBE_BOX ?=
 top-grt-probe:
-	$(call orfs,vdec_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/grt_probe.tcl RUN_LOG_NAME_STEM=grt_probe
+	$(call orfs,vdec_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/grt_probe.tcl \
+	  VDEC_PROBE_TAG="$(PROBE_TAG)" VDEC_CORNER_CLEAR="$(PROBE_CLEAR)" VDEC_PROBE_BOX="$(PROBE_BOX)" \
+	  RUN_LOG_NAME_STEM=grt_probe$(if $(PROBE_TAG),_$(PROBE_TAG))
 
 # Setup repair at the top's global route takes every failing endpoint
 # (TOP_GRT_TNS percent): with a tenth (31 of 316 on the top of f2ad133) the

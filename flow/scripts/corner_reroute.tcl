@@ -85,43 +85,15 @@ global_route -start_incremental -allow_congestion
 # round the partition's corner need; the moved cells' nets are routed
 # again with the others.
 if {[env_var_exists_and_non_empty VDEC_CORNER_CLEAR]} {
-  lassign $::env(VDEC_CORNER_CLEAR) cx1 cy1 cx2 cy2
-  set kx1 [ord::microns_to_dbu $cx1]
-  set ky1 [ord::microns_to_dbu $cy1]
-  set kx2 [ord::microns_to_dbu $cx2]
-  set ky2 [ord::microns_to_dbu $cy2]
-  set movers {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    if {[$box xMin] < $kx2 && [$box xMax] > $kx1 && [$box yMin] < $ky2 && [$box yMax] > $ky1} {
-      lappend movers $inst
-    }
-  }
-  set keepout [odb::dbBlockage_create $block $kx1 $ky1 $kx2 $ky2]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  odb::dbBlockage_destroy $keepout
-  set left 0
-  foreach inst $movers {
-    set box [$inst getBBox]
-    if {[$box xMin] < $kx2 && [$box xMax] > $kx1 && [$box yMin] < $ky2 && [$box yMax] > $ky1} { incr left }
+  source [file join [file dirname [info script]] corner_clear.tcl]
+  foreach inst [::vdec_corner_clear $::env(VDEC_CORNER_CLEAR)] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       dict set nets [$net getName] $net
     }
   }
-  utl::info FLW 894 "Cells moved out of $cx1 $cy1 $cx2 $cy2: [llength $movers], $left still in it; [dict size $nets] nets to route again"
-  if {$left > 0} { utl::error FLW 897 "$left cells stayed in the cleared box" }
+  utl::info FLW 898 "[dict size $nets] nets to route again"
 }
 # A net is routed again by the incremental global route when one of its
 # pins is taken off it and put back
