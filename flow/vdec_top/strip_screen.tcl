@@ -97,3 +97,7 @@ proc vdec_strip_screen_remove {} {
 if {![info exists ::vdec_strip_screen_remove_only] && [env_var_exists_and_non_empty VDEC_STRIP_SCREEN]} {
   vdec_strip_screen_insert $::env(VDEC_STRIP_SCREEN)
 }
+if {![info exists ::vdec_strip_screen_remove_only] && [env_var_equals VDEC_QUEUE_FENCE 1]} {
+  source [file join [file dirname [info script]] queue_fence.tcl]
+  vdec_queue_fence
+}
