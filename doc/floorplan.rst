@@ -493,6 +493,33 @@ runs ``make antenna-strict-selftest`` on three small layouts: a gate on a
 Metal3 joins (which the kit's deck passes), and passes with one joined on
 Metal1.
 
+A diode beside a sink protects its gate only where the router joins the
+two below the layer that breaks the ratio. On the rebuilt top one sink of
+a partition output (``vl_wh_wdata[18]``) has its diode and still fails
+the stricter deck at 366 on Metal3, which ``check_antennas`` cannot see.
+
+
+The partition's north-west corner
+---------------------------------
+
+The nets from the strip west of the partition to the cells north of it
+run north in the empty halo along the partition's west edge and east in
+the halo along its north edge, and they all turn at the partition's
+north-west corner, where the cells beside the halo take tracks with their
+own pins' wires. On the top rebuilt with the block diodes the global route
+put wires into gcells that the partition's corner fills, and every one of
+the router's 156 remaining violations stood at the corner. An ECO that
+moved the corner's 115 cells out and routed their nets and the corner's
+again (``flow/scripts/corner_reroute.tcl``, ``TOP_CORNER = 1``) cleared
+them, but only by sending nets on detours of 4 to 5 mm, so it is off.
+Global-route probes of the placement put two thirds of its overflow at
+the corner with or without the block diodes, and more with the corner's
+cells moved out, so the nets that pass the corner fill it. A fence that
+kept the buffer's queues in the strip (``VDEC_QUEUE_FENCE``, off) raised
+the nets past the corner from 149 to 192, since the queues then talked to
+the bank pairs and the formatter north of the partition across it. The
+corner needs more room in the floorplan (a wider halo there, or the
+partition lower), judged at global route. This is open.
 
 Checking a floorplan
 --------------------

@@ -310,9 +310,12 @@ Closed and open) holds the figures and causes of every miss below.
 * Transition at both levels of A against 1.2 ns and of B's partition
   against 0.8 ns, and capacitance at the top of A.
 * Clock slew and port skew inside the partition (its gated FIFO entries),
-  and port skew on one register of the top.
-* Antenna ratio at the top of A (9 nets), and on the top of record, built
-  before the diodes at the blocks' edges, the nets across the
-  partition's edge that the stricter antenna check fails.
+  and clock slew on 11 pins of the top at the typical corner.
+* Routing, DRC and LVS at the top of A: the router left 156 violations at
+  the partition's north-west corner, where the nets between the strip west
+  of the partition and the cells north of it turn.
+* Antenna ratio at the top of A (11 nets); the stricter antenna check
+  finds no gate of the partition or an SRAM over its ratio, and 15 gate
+  fingers of seven standard cells.
 * B's top, which is not yet laid out.
 * The top's levels check, which waits on the partition's own sign-off.

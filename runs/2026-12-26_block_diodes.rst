@@ -181,4 +181,6 @@ Not run
 
 The rebuilt top's clearing session, post-route stage, final stage and
 final GDS, the stricter check and sign-off on that GDS, flat timing, and
-the B stepping on the new databases.
+the B stepping on the new databases. The clearing session, the post-route
+and final stages, the stricter check and sign-off ran afterwards
+(``2026-12-26_rebuilt_top_final``).

@@ -814,3 +814,30 @@ diagnosis and the fix.
      - 468
      - -
      - ``2026-12-26_block_diodes``
+   * - top, block diodes mended, post-route and final (920a7d2 flow, 6 threads)
+     - whole sign-off run: OPEN, record renewed (routing, DRC, LVS at the partition's north-west corner, each pending); stricter check: 15 fingers of 7 standard cells, none in the partition or an SRAM
+     - -0.594
+     - -6.865
+     - -0.026
+     - 108
+     - 156
+     - 1,264,400
+     - ``2026-12-26_rebuilt_top_final``
+   * - top, the same, corner's nets routed again (ECO, not kept)
+     - six router passes, stopped
+     - -
+     - -
+     - -
+     - -
+     - 263
+     - -
+     - ``2026-12-26_rebuilt_top_final``
+   * - top, the same, corner's 115 cells moved out and their nets routed again (``TOP_CORNER = 1``, not kept)
+     - whole sign-off run on the first step's GDS: FAIL (routing: 2 TopMetal1 spacing faults, which the second step cleared); LVS passes; detours of 4 to 5 mm
+     - -9.910
+     - -466.9
+     - -
+     - -
+     - 2, then 0
+     - -
+     - ``2026-12-26_rebuilt_top_final``

@@ -33,15 +33,15 @@ vdec_idwt_b,wire_length_um,2.96234e+06
 vdec_top,bench_cycles,100297
 vdec_top,bench_first_beat_cycles,5092
 vdec_top,bench_out_samples_per_kcycle,2583
-vdec_top,cell_area_um2,1.22732e+06
+vdec_top,cell_area_um2,1.26439e+06
 vdec_top,core_area_um2,6.64988e+06
 vdec_top,die_area_um2,6.9719e+06
 vdec_top,excepted_endpoints,0
 vdec_top,exceptions,4
-vdec_top,hold_slack_ns,-0.0642
+vdec_top,hold_slack_ns,-0.026254
 vdec_top,period_ns,8.333
-vdec_top,power_mw,173.961
-vdec_top,setup_slack_ns,-1.6723
+vdec_top,power_mw,178.6
+vdec_top,setup_slack_ns,-0.593918
 vdec_top,synth_cells,62240
 vdec_top,timed_endpoints,53500
-vdec_top,wire_length_um,7.48391e+06
+vdec_top,wire_length_um,7.77625e+06
