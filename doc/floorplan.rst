@@ -518,8 +518,9 @@ cells moved out, so the nets that pass the corner fill it. A fence that
 kept the buffer's queues in the strip (``VDEC_QUEUE_FENCE``, off) raised
 the nets past the corner from 149 to 192, since the queues then talked to
 the bank pairs and the formatter north of the partition across it. The
-corner needs more room in the floorplan (a wider halo there, or the
-partition lower), judged at global route. This is open.
+corner needs less demand or more tracks: fewer of the north region's
+nets to the column and the strip, or TopMetal2 for signals (the flow
+routes up to TopMetal1), judged at global route. This is open.
 
 Checking a floorplan
 --------------------

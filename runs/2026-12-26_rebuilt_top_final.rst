@@ -293,10 +293,12 @@ those to the banks west of it::
     north u_fmt                        208 pins
 
 The fence is therefore off. Whatever sits north of the partition and
-talks to the column or the strip passes the corner, so the next change to
-judge is the floorplan's: room for those nets at the corner (the
-partition's halo wider there, or the partition lower), judged at global
-route.
+talks to the column or the strip passes the corner. Moving cells does not
+add tracks (the probe with the corner's cells moved out was worse), so
+the next change to judge must lower the demand at the corner or add
+tracks there: fewer of the north region's nets to the column and the
+strip, or TopMetal2 for signals (the flow routes up to TopMetal1), judged
+at global route.
 
 Not run
 -------
