@@ -298,7 +298,14 @@ add tracks (the probe with the corner's cells moved out was worse), so
 the next change to judge must lower the demand at the corner or add
 tracks there: fewer of the north region's nets to the column and the
 strip, or TopMetal2 for signals (the flow routes up to TopMetal1), judged
-at global route.
+at global route. A probe with TopMetal2 open to signals (``make
+top-grt-probe PROBE_TAG=tm2 MAX_ROUTING_LAYER=TopMetal2``, 6 threads)::
+
+  [INFO FLW-0901] Probe_tm2: 17 congested gcells, overflow 27 in the report, 24 of it in 1940 1420 2010 1520
+
+halves the placement's overflow but leaves most of it at the corner. It
+was not taken further; whether the partition's layout and the power grid
+leave TopMetal2 free for signals was not checked.
 
 Not run
 -------
