@@ -117,6 +117,16 @@ of the block diodes, listed as open.
   fail slew/func/typ_1p20V_25C: 1060.4 ps (at most 150), u_pbuf/g_pair[2].u_pair/bist_bm_q[35]$_DFF_PN0_/CLK; 11 of 8205 pins over
   fail setup_slack_ns: -0.59392, recorded as -1.6723 (within 0.167)
 
+``make antenna-strict-bad`` on the same GDS (6 threads) takes out its
+5,029 ``sg13g2_antennanp`` cells, the block diodes among them, and must
+fail::
+
+  antenna-strict: 4265 items over their rule, 730 from the limit to 220 that stand
+  antenna-strict-bad: the check failed the GDS without its diodes on metal ratios, as it should
+
+Of the 4,265 items, 162 are gates inside the partition (up to 1,203) and
+144 inside an SRAM, where the GDS as built has none.
+
 The routing, DRC and LVS faults are all at the partition's north-west
 corner. With the pending rows of this top written (routing, DRC and LVS
 among them) the same layout, from the final stage run again on the same
@@ -310,6 +320,5 @@ leave TopMetal2 free for signals was not checked.
 Not run
 -------
 
-The B stepping on the new databases, flat timing, the scan, reset,
-hold-area, outline and floorplan checks on the rebuilt top, and
-``make antenna-strict-bad`` on its final GDS.
+The B stepping on the new databases, flat timing, and the scan, reset,
+hold-area, outline and floorplan checks on the rebuilt top.
