@@ -317,8 +317,35 @@ halves the placement's overflow but leaves most of it at the corner. It
 was not taken further; whether the partition's layout and the power grid
 leave TopMetal2 free for signals was not checked.
 
+Own checks on the rebuilt top
+-----------------------------
+
+On the final databases and on the netlist and extraction of the last
+sign-off run (``make flat-timing FLAT_JOBS=4``, ``hold-area``,
+``outline``, ``scan-shift``, ``reset-x``, ``floorplan-top`` and the
+spoilt runs of the last five)::
+
+  FAIL flat func slow: setup: 69 failing endpoints, worst -0.594 ns, total -10.111 ns
+  FAIL flat func slow: hold: 4 failing endpoints, worst -0.190 ns, total -0.202 ns
+  FAIL flat func fast: hold: 4 failing endpoints, worst -0.076 ns, total -0.113 ns
+  FAIL flat shift slow: hold: 4 failing endpoints, worst -0.190 ns, total -0.202 ns
+  FAIL flat shift fast: hold: 4 failing endpoints, worst -0.076 ns, total -0.113 ns
+  ok   vdec_top: hold repair 2505 cells, 40982 um2, 3.24% of the standard-cell area (limit 10%)
+  ok   vdec_idwt: hold repair 1405 cells, 22943 um2, 3.01% of the standard-cell area (limit 10%)
+  outline vdec_top 6_final: core 3158.40 x 2105.46 um, aspect 1.500, flat utilization 53.6%, passed
+  SCAN PASS idwt: 4 of 4 chains shift their pattern
+  SCAN PASS top: 16 of 16 chains shift their pattern
+  RESET-X PASS: 12 control outputs known in reset from clk cycle 2 and after release from cycle 20 to 47
+  floorplan check: passed
+  floorplan-top-bad: the check failed on bist_en off its edge, as it should
+
+and the spoilt hold-area, outline, scan and reset runs failed as they
+should. The worst flat setup path is the top's own (the unpacker's packet
+index), the worst hold the partition's scan input; the spoilt flat-timing
+runs were not run again.
+
 Not run
 -------
 
-The B stepping on the new databases, flat timing, and the scan, reset,
-hold-area, outline and floorplan checks on the rebuilt top.
+The B stepping on the new databases, the hand-off views of the rebuilt
+top, and the spoilt flat-timing runs on it.
