@@ -166,10 +166,12 @@ arcs and input constraints include the insertion delay at each corner.
 The views assume a clock uncertainty between the chip and the block of
 0.25 ns for setup and, for hold, the stepping's figure in the table of
 Steppings A and B. The spread of the block's own port registers around
-the mean is judged by sign-off's port skew check. On A's top of record
-one of its 391 port registers (a bank's read data register) is 0.585 ns
-from the mean in functional mode, against a limit of 0.5 ns (run record
-*post-route stage and B*).
+the mean is judged by sign-off's port skew check. On A's earlier top of
+record one of its 391 port registers (a bank's read data register) was
+0.585 ns from the mean in functional mode, against a limit of 0.5 ns (run
+record *post-route stage and B*); on the top rebuilt with the block
+diodes the check passes (run record *the rebuilt top with the block
+diodes*).
 
 
 Port budgets

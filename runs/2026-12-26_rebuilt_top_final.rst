@@ -344,8 +344,14 @@ should. The worst flat setup path is the top's own (the unpacker's packet
 index), the worst hold the partition's scan input; the spoilt flat-timing
 runs were not run again.
 
+``make handoff STEPPING=A FLOW_CORES=6`` then wrote A's views from the
+rebuilt top::
+
+  handoff: stepping A of vdec_top in /work/main/build/handoff/A, 12 files and MANIFEST.sha256
+  handoff-bad: the script failed on the missing netlist and wrote nothing, as it should
+
 Not run
 -------
 
-The B stepping on the new databases, the hand-off views of the rebuilt
-top, and the spoilt flat-timing runs on it.
+The B stepping on the new databases, and the spoilt flat-timing runs on
+the rebuilt top.
